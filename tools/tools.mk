@@ -8,8 +8,9 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 # lint of the hand-written RTL; the models of the kit cells that the wrappers place are trusted
 LINT = gatesyn lint --rules chip --portable $(foreach model,$(wildcard tb/models/*.sv),--ours $(model))
 
-# layout: one script a session
+# layout: one script a session; the hooks hold the steps that use the program's own options
 LAYOUT = laypnr -exit -no_init -threads $(THREADS)
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
 
 # simulation of the testbench, one run a test
 SIMULATE = poppy sim --threads 1
