@@ -5,8 +5,13 @@ RESET_RTL := $(call design_list,designs/sth_hub.json,files)
 RESET_MODELS := $(wildcard tb/models/*.sv)
 RESET_SIMULATE = timeout 600 $(SIMULATE) --top reset_tb --seed 1 checks/reset_tb.sv
 PLANNED_CELLS := 204000
+FLAT := $(BUILD)/flat
+FLAT_CORNERS := SS FF
+TILE_FINAL ?= $(TILE)/final.v
+HUB_FINAL ?= $(HUB)/final.v
+FLAT_SESSION = TILE_FINAL=$(TILE_FINAL) HUB_FINAL=$(HUB_FINAL) $(LAYOUT)
 
-.PHONY: reset-sim slvt cell-count own-checks own-checks-bad-input checks-bad-input
+.PHONY: reset-sim slvt cell-count flat-timing flat-timing-bad-input own-checks own-checks-bad-input checks-bad-input
 
 # the RTL hub in four states through both resets and the shift-mode phase reset
 reset-sim: $(CHECKS)/reset.log
@@ -24,6 +29,32 @@ slvt: $(TILE_NETLIST) $(HUB_NETLIST)
 
 cell-count: $(TILE_NETLIST) $(HUB_NETLIST)
 	python3 checks/cells.py count --tile $(TILE_NETLIST) --hub $(HUB_NETLIST) --planned $(PLANNED_CELLS)
+
+# both modes across the hierarchy, each tile linked from its final netlist and parasitics, one corner a session
+flat-timing: checks/flat_timing.tcl checks/flat_timing.py $(TILE)/final.def $(HUB)/final.def
+	@mkdir -p $(FLAT)
+	rm -f $(FLAT)/flat_timing.tsv
+	@for corner in $(FLAT_CORNERS); do \
+	  FLAT_CORNER=$$corner FLAT_TABLE=$(FLAT)/flat_timing.tsv $(FLAT_SESSION) -log $(FLAT)/$$corner.log \
+	    checks/flat_timing.tcl > /dev/null || \
+	    { tail -n 20 $(FLAT)/$$corner.log; echo "flat-timing FAIL: the $$corner session stopped"; exit 1; }; \
+	  grep '^flat ' $(FLAT)/$$corner.log; \
+	done
+	python3 checks/flat_timing.py $(FLAT)/flat_timing.tsv $(FLAT_CORNERS)
+
+# A stream clock at half its period must fail the flat check in func mode, with setup at least 0.4 ns short, so
+# that the case stands apart from the slack that the real layout has.
+FLAT_BAD := $(FLAT)/bad
+flat-timing-bad-input: checks/flat_timing.tcl checks/flat_timing.py tests/cases/flat_fast_clock.sdc $(TILE)/final.def \
+  $(HUB)/final.def
+	rm -rf $(FLAT_BAD) && mkdir -p $(FLAT_BAD)
+	FLAT_CORNER=SS FLAT_TABLE=$(FLAT_BAD)/flat_timing.tsv FLAT_FUNC_EXTRA=tests/cases/flat_fast_clock.sdc \
+	  $(FLAT_SESSION) -log $(FLAT_BAD)/SS.log checks/flat_timing.tcl > /dev/null || \
+	  { tail -n 20 $(FLAT_BAD)/SS.log; exit 1; }
+	grep '^flat ' $(FLAT_BAD)/SS.log
+	! python3 checks/flat_timing.py $(FLAT_BAD)/flat_timing.tsv SS > $(FLAT_BAD)/judge.log
+	cat $(FLAT_BAD)/judge.log && grep -q 'flat-timing FAIL: .*func SS setup -' $(FLAT_BAD)/judge.log
+	awk -F '\t' '$$1 == "func" && $$2 == "SS" && $$3 < -0.4 { short = 1 } END { exit !short }' $(FLAT_BAD)/flat_timing.tsv
 
 # An RTL copy whose divider has no reset and one whose cluster scan enable is not forced low in reset must
 # fail the reset run, a netlist with too many SLVT cells the share and a cut netlist the count.
@@ -50,4 +81,5 @@ checks-bad-input: $(TILE_NETLIST) $(HUB_NETLIST)
 
 own-checks-bad-input: dft-bad-input checks-bad-input
 
+# on the placed netlists in CI, and on the final ones with the flat timing at sign-off
 own-checks: chains scan-sim reset-sim slvt cell-count own-checks-bad-input
