@@ -4,6 +4,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export SIGNOFF_DIR := /opt/signoff
 export THREADS
 
+# cores for each sign-off run, so that two can go side by side with a layout run
+SIGNOFF_JOBS := 4
+
 BUILD := build
 TILE := $(BUILD)/tile
 TILE_SCRATCH := $(BUILD)/tile_scratch
@@ -12,7 +15,7 @@ design_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(ope
 TILE_RTL := $(call design_list,designs/sth_tile.json,files)
 TILE_SDC := constraints/sth_tile.func.sdc constraints/sth_tile.shift.sdc
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-TILE_FLOW := flow/sth_tile/setup.tcl $(FLOW_LIB)
+TILE_FLOW := flow/sth_tile/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS)
 TILE_SCENES := flow/sth_tile/scenes.tcl flow/sth_tile/reports.tcl
 SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
@@ -20,7 +23,7 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib
 BENCH_RUNS := workload unicast unequal capgap lastfail apply strmreset apbreset crc regs shift
 
 .PHONY: all ci lint bench synth floorplan place tile clock route eco final gds views equivalence pictures signoff-ld signoff-early \
-  signoff-tile clean
+  signoff-tile handoff signoff clean
 .DELETE_ON_ERROR:
 
 all: views
@@ -146,9 +149,27 @@ signoff-early: $(TILE)/place.odb
 # whole sign-off of the routed tile in both modes with the power of broadcast compare, then power and drop of
 # the scan shift
 signoff-tile: $(TILE)/final.gds $(TILE)/synth.v
-	signoff run signoff/sth_tile.toml --out $(BUILD)/signoff-tile
-	signoff run signoff/sth_tile.toml -D power_mode=shift -D power_run=test=shift --only power,ir \
+	signoff run signoff/sth_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-tile
+	signoff run signoff/sth_tile.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift --only power,ir \
 	  --out $(BUILD)/signoff-tile-shift
+
+# hand-off views of both levels, from the final databases, with the chain descriptions traced from the final
+# netlists
+HANDOFF := $(BUILD)/handoff
+FINAL_CHECKS := TILE_NETLIST=$(TILE)/final.v HUB_NETLIST=$(HUB)/final.v DFT=$(BUILD)/dft-final CHECKS=$(BUILD)/checks-final
+
+handoff: views hub-views gds hub-gds
+	$(MAKE) --no-print-directory chains $(FINAL_CHECKS)
+	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
+	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/views/sth_tile.lef $(TILE)/views/sth_tile_*.lib \
+	  $(TILE_SDC) $(BUILD)/dft-final/tile_chains.txt $(HANDOFF)/sth_tile
+	cp $(HUB)/final.gds $(HUB)/final.v $(HUB)/final.spef $(HUB)/views/sth_hub.lef $(HUB)/views/sth_hub_*.lib \
+	  $(HUB_SDC) $(BUILD)/dft-final/hub_chains.txt $(BUILD)/dft-final/hub_channels.txt $(HANDOFF)/sth_hub
+	@ls $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
+
+# every level from its sources to GDS and its whole sign-off, then the project's own checks on the final netlists
+signoff: handoff signoff-tile signoff-hub flat-timing flat-timing-bad-input
+	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS)
 
 # continuous integration: each step is judged on its own, and a summary line closes the run
 CI := $(BUILD)/ci

@@ -535,9 +535,12 @@ level are kept in a band along the outer edge (the top 25 rows), with the
 ring along the middle of the band. The FIFOs lie in the middle, the slot
 unit, sequencer and registers near the centre of the spine edge.
 
-Hub. The north row holds T0 to T3 (R0), outer edges on the die's north edge.
-The south row holds T7 to T4 from west to east, mirrored (MX), outer edges on
-the south edge. The spine channel between the rows is 12 um wide (12.15 um on
+Hub. The north row holds T0 to T3 (R0), outer edges 2 um inside the die's
+north edge. The south row holds T7 to T4 from west to east, mirrored (MX),
+outer edges 2 um inside the south edge. Between each tile's outer edge and the
+die edge lie three rows for the chain port buffers and one empty row beside
+the tile, so each chain port has a buffer of the top straight between its pin
+and the tile's pin. The spine channel between the rows is 12 um wide (12.15 um on
 the row grid) and holds the spine wiring, repeaters, the APB read bus and the
 row-turn station at its east end. Channels between tiles in a row are 4 um
 wide and hold no cells. The west column holds ingress and egress close to the

@@ -3,11 +3,12 @@ design = "designs/sth_hub.json"
 patience = 3
 
 # Power and drop are taken from one workload a run: broadcast compare with random data by default, and the scan
-# shift with -D power_mode=shift -D power_run=test=shift.
+# shift with -D power_mode=shift -D power_run=test=shift -D tile_mw=3.375, each tile then drawing its own shift power.
 [vars]
 layout = "build/hub/final.def"
 power_mode = "func"
 power_run = "test=workload"
+tile_mw = 10.565
 
 [files]
 synth = "build/hub/synth.v"
@@ -100,15 +101,15 @@ from = ["u_slot_table.slot_enable", "u_slot_table.slot_width", "u_slot_table.slo
         "u_slot_table.mode"]
 reason = "the table is held still while an apply is pending, and the stream domain copies it only after the synchronized apply request"
 
-# Each tile draws the 10.61 mW of its own sign-off run (broadcast compare, tile run 016) at its supply pins. The
-# shift workload counts it too, which bounds the tiles' 3.40 mW of shift from above.
+# Each tile draws the power of its own sign-off run in the same workload at its supply pins: 10.565 mW in
+# broadcast compare and 3.375 mW in shift (tile run 023).
 # VDD and VSS bumps alternate on a 50 um array, 11 by 3 about the die's centre, and each feeds the M9 straps of
 # its net at points spread over its 16 um pad. The floorplan writes this list to build/hub/bump_sources.toml,
 # from which it is copied here whenever the outline changes.
 [power]
 mode = "$power_mode"
 workload = "$power_run"
-macro_mw.sth_tile = 10.61
+macro_mw.sth_tile = "$tile_mw"
 sources.VDD = [
   ["M9", 9.052, 14.875],
   ["M9", 9.052, 18.875],

@@ -9,6 +9,7 @@ proc matches_any {name patterns} {
 }
 
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 if {![info exists corner]} { set corner SS }
 
 # technology and cells of the three thresholds

@@ -11,7 +11,9 @@ report_trees
 # trunks and trees in step again, on extracted wires
 # The clock stage matched them on estimated wires, which price the divider's path and the delay chains a little
 # apart from the routed trunks. Each chain takes as many more delay cells as the extracted arrivals ask, by the
-# delay that one of its own cells has there. Cells only come in, so each match moves its loads later.
+# delay that one of its own cells has there. Cells only come in, so each match moves its loads later. The two
+# tile trunks end within half a cell of each other at the fast corner, since the tiles' paths between the two
+# clocks keep only a few ps of hold in either direction once the trunks' own variation is counted.
 proc cell_delay {cell scene} {
   expr {[scene_arrival [get_pins $cell/Y] $scene] - [scene_arrival [get_pins $cell/A] $scene]}
 }
@@ -30,10 +32,10 @@ unset_dont_touch $held
 global_route -start_incremental
 set step [cell_delay clk_strm_delay FF_func]
 set late [shift_after_strm FF_func]
-if {$late > 0} {
-  add_cells [get_pins clk_strm_delay/A] clk_strm_wait [expr {int(ceil($late / $step))}]
-} elseif {$late < -$step} {
-  add_cells [get_pins clk_shift_trunk_0/A] clk_shift_wait [expr {int(floor(-$late / $step))}]
+if {$late > $step / 2} {
+  add_cells [get_pins clk_strm_delay/A] clk_strm_wait [expr {int(round($late / $step))}]
+} elseif {$late < -$step / 2} {
+  add_cells [get_pins clk_shift_trunk_0/A] clk_shift_wait [expr {int(round(-$late / $step))}]
 }
 estimate_parasitics -placement
 read_spef build/hub/route.spef
@@ -113,7 +115,9 @@ foreach scene $scenes {
 }
 set changed 0
 foreach name [lsort -unique $ends] {
-  set end [get_pins [string map {[ \\[ ] \\]} $name]]
+  set pattern [string map {[ \\[ ] \\]} $name]
+  set end [get_pins -quiet $pattern]
+  if {![llength $end]} { set end [get_ports $pattern] }
   set before [margin $end]
   foreach cell_name [path_cells $end] {
     set cell [get_cells [string map {[ \\[ ] \\]} $cell_name]]

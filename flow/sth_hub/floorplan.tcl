@@ -47,7 +47,13 @@ set edge 2.0
 set utilization 0.52
 set tile_rows [expr {int(ceil($tile_height / $row_height))}]
 set spine_rows [expr {int(ceil($spine / $row_height))}]
-set rows [expr {2 * $tile_rows + $spine_rows}]
+
+# Between each tile's outer edge and the die edge lie three rows for the chain port buffers, and a row left empty
+# beside the tile. They take their height from the edge, so the tiles keep their places.
+set band_rows 4
+set band [expr {$band_rows * $row_height}]
+set outer_space [expr {$edge - $band}]
+set rows [expr {2 * $tile_rows + $spine_rows + 2 * $band_rows}]
 set column [expr {int(ceil($cell_area / $utilization / ($rows * $row_height) / $site_width)) * $site_width}]
 
 # place_macro puts a tile's pins on the M3 and M5 tracks, so tiles step by a whole number of their common pitch
@@ -59,9 +65,9 @@ set grid [microns [expr {$pitch_m3 * $pitch_m5 / [gcd $pitch_m3 $pitch_m5]}]]
 set tile_step [expr {ceil(($tile_width + $channel) / $grid) * $grid}]
 set core_width [expr {$column + $channel + $grid + 3 * $tile_step + $tile_width + $grid}]
 set sites [expr {int(ceil($core_width / $site_width))}]
-initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $edge
+initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space [list $outer_space $outer_space $edge $edge]
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 set_routing_layers -signal [join $layers -] -clock [join $layers -]
 
 set die [$block getDieArea]
@@ -70,17 +76,17 @@ set column_east [expr {[microns [$core xMin]] + $column}]
 puts [format "outline: hub cells %.1f um2 with scan flops, west column %.2f um, tile %.3f x %.3f um, die %.3f x %.3f um" \
   $cell_area $column $tile_width $tile_height [microns [$die dx]] [microns [$die dy]]]
 
-# north row T0 to T3 from the west, south row T7 to T4 mirrored, outer edges against the core's edges
+# north row T0 to T3 from the west, south row T7 to T4 mirrored, outer edges a band inside the core's edges
 set die_west [microns [$die xMin]]
 set first [expr {$die_west + ceil(($column_east + $channel - $die_west) / $grid) * $grid}]
 dict for {index tile} $tiles {
   set slot [expr {$index < 4 ? $index : 7 - $index}]
   set x [expr {$first + $slot * $tile_step}]
   if {$index < 4} {
-    set y [expr {[microns [$core yMax]] - $tile_rows * $row_height}]
+    set y [expr {[microns [$core yMax]] - $band - $tile_rows * $row_height}]
     set orient R0
   } else {
-    set y [microns [$core yMin]]
+    set y [expr {[microns [$core yMin]] + $band}]
     set orient MX
   }
   place_macro -macro_name [$tile getName] -location [list $x $y] -orientation $orient
@@ -166,10 +172,12 @@ source flow/lib/scan_swap.tcl
 # Registers go to their places by regions, after the swap, which makes new instances. The station's take a
 # fence at the spine's east end. The others stay in the west column, and so does their logic, which the placer
 # otherwise spreads into the spine's first 50 um, where every one of its nets crosses the spine's mouth. Only the
-# gates that the tiles feed, the read OR bus among them, are left free to spread along the spine.
-set from_tiles [dict create]
-foreach cell [get_fanout -from [get_pins -of_objects [get_cells u_tile*] -filter "direction == output"] -only_cells] {
-  dict set from_tiles [string map {\\ {}} [get_full_name $cell]] 1
+# gates that the tiles or the station's registers feed, the read OR bus and the station's output inverters among
+# them, are left free to spread along the spine.
+set free_cells [dict create]
+set sources [get_pins -of_objects [get_cells {u_tile* u_station.*}] -filter "direction == output"]
+foreach cell [get_fanout -from $sources -only_cells] {
+  dict set free_cells [string map {\\ {}} [get_full_name $cell]] 1
 }
 set station_length 6.0
 set station [odb::dbRegion_create $block station]
@@ -184,7 +192,7 @@ foreach inst [$block getInsts] {
   set register [regexp {^(SDF|DFF)} [$master getName]]
   if {[string match u_station.* [$inst getName]]} {
     if {$register} { $station addInst $inst }
-  } elseif {$register || ![dict exists $from_tiles [string map {\\ {}} [$inst getName]]]} {
+  } elseif {$register || ![dict exists $free_cells [string map {\\ {}} [$inst getName]]]} {
     $column_region addInst $inst
   }
   if {[$inst getRegion] ne "NULL"} { dict incr members [[$inst getRegion] getName] }

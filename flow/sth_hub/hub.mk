@@ -1,7 +1,7 @@
 HUB := $(BUILD)/hub
 HUB_RTL := $(call design_list,designs/sth_hub.json,files)
 HUB_SDC := constraints/sth_hub.func.sdc constraints/sth_hub.shift.sdc
-HUB_FLOW := flow/sth_hub/setup.tcl $(FLOW_LIB)
+HUB_FLOW := flow/sth_hub/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS)
 HUB_TILE_VIEWS := $(TILE)/views/sth_tile.lef $(TILE)/views/sth_tile_SS.lib
 
 # the hub is synthesized with each tile as a cell of its timing view, so the tile's own RTL stays out;
@@ -108,5 +108,6 @@ signoff-hub-early: $(HUB)/place.odb
 
 # whole sign-off of the routed hub, both modes, with each workload's power as its own variant
 signoff-hub: $(HUB)/final.gds $(HUB)/synth.v
-	signoff run signoff/sth_hub.toml --out $(BUILD)/signoff-hub
-	signoff run signoff/sth_hub.toml -D power_mode=shift -D power_run=test=shift --only power,ir --out $(BUILD)/signoff-hub-shift
+	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-hub
+	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift -D tile_mw=3.375 \
+	  --only power,ir --out $(BUILD)/signoff-hub-shift

@@ -4,28 +4,50 @@ source flow/sth_hub/setup.tcl
 set block [ord::get_db_block]
 set unit [$block getDbUnitsPerMicron]
 
-# A buffer at every port that switches, as the tiles do, but for the chain ports. These join a tile pin, which
-# the tile's own port buffer drives, and have no rows between the tile and the die edge.
+# a buffer at every port that switches; the chain ports' buffers go to the band between their tile and the die edge
 set buffered 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   set net [$bterm getNet]
-  if {[string match clus* $name] || [string match clk_* $name] || $net eq "NULL"} continue
+  if {[string match clk_* $name] || $net eq "NULL"} continue
   if {[$bterm getSigType] in {POWER GROUND}} continue
+  # The forwarded cluster clocks get a stronger buffer than their chain ports. The chain outputs meet hold against
+  # the clock at the port by a few ps, and a clock buffer as slow as theirs takes that away.
+  set cell [expr {[string match clus*_shift_clk $name] ? "BUFx4_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
   if {[$bterm getIoType] eq "INPUT"} {
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name port_buffer -net_name port_net
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
   } else {
-    insert_buffer -load_pins [get_ports $name] -buffer_cell BUFx2_ASAP7_75t_R \
-      -buffer_name port_buffer -net_name port_net
+    insert_buffer -load_pins [get_ports $name] -buffer_cell $cell -buffer_name port_buffer -net_name port_net
   }
   incr buffered
 }
 set_dont_touch [get_cells port_buffer*]
 puts "port buffers: $buffered"
 
-# the chain nets run straight from each tile's pin to the die edge, where no rows lie for repairs
-set_dont_touch [get_nets -of_objects [get_ports clus*]]
+# Each chain port buffer stands in the band straight between its die pin and its tile pin, which share an x, and
+# its two nets are kept from repairs.
+set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set chain_buffers {}
+foreach bterm [$block getBTerms] {
+  if {![string match clus* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+  set pin [$bterm getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set north [expr {[$pin yMin] > ([$die yMin] + [$die yMax]) / 2}]
+  set y [expr {$north ? [$core yMax] - 2 * $row_height : [$core yMin] + $row_height}]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match port_buffer* [$inst getName]]} continue
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+    lappend chain_buffers [$inst getName]
+  }
+}
+if {[llength $chain_buffers] != [llength [get_ports clus*]]} {
+  error "placed [llength $chain_buffers] chain port buffers for [llength [get_ports clus*]] chain ports"
+}
+set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells $chain_buffers]]]
 
 # the kit cells that the RTL places for the shift clock and the test phases carry the generated clocks
 set_dont_touch [get_cells -hierarchical *.u_cell]
@@ -35,11 +57,38 @@ global_placement -timing_driven -density 0.60
 write_db $build/global.odb
 
 source flow/sth_hub/scan_chains.tcl
+
+# The divider's flops drive the shift clock's root, whose net the repairs leave alone, so the scan input that
+# follows each of them is taken off that net by a buffer, behind which hold repair can add delay.
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins u_shift_div.count*/QN]] -filter "direction == input"] {
+  if {[get_property $pin lib_pin_name] ne "SI"} continue
+  insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name scan_divider_buffer \
+    -net_name scan_divider_net
+  puts "scan input off the divider's net: [get_full_name $pin]"
+}
 detailed_placement
+
+# how far each chain port buffer lies from the x of its ports
+set farthest 0
+foreach name $chain_buffers {
+  set inst [$block findInst $name]
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach bterm [$net getBTerms] {
+      set pin [$bterm getBBox]
+      set offset [expr {abs(([$box xMin] + [$box xMax]) / 2 - ([$pin xMin] + [$pin xMax]) / 2)}]
+      set farthest [expr {max($farthest, $offset)}]
+    }
+  }
+}
+puts [format "chain port buffers: %d, at most %.2f um from their port's x" [llength $chain_buffers] \
+  [expr {$farthest / double($unit)}]]
 
 # repairs at the slow corner on placed wires; scan_en and test_mode get their trees here
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 repair_timing -setup
 detailed_placement
 check_placement
@@ -52,7 +101,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_failing_paths -file $build/place_failing.json
+write_failing_paths $build/place_failing.json
 
 # stream clock alone, and the tile-to-tile hops through the spine
 set worst [get_property [lindex [find_timing_paths -path_delay max -path_group clk_strm] 0] slack]

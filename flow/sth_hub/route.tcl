@@ -34,7 +34,9 @@ read_constraints
 report_scenes
 # The sign-off's own extraction was seen to read the spine's long wires up to 22 ps slower than this one, so setup
 # keeps 30 ps in hand.
+# Sign-off read the scan enable's long branches 16% over this extraction's slew, so slew keeps 25% in hand.
 global_route -start_incremental
+repair_design_all_ports -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 5
 detailed_placement
@@ -54,6 +56,7 @@ read_spef $build/route_first.spef
 read_constraints
 report_scenes
 global_route -start_incremental
+repair_design_all_ports -slew_margin 25 -cap_margin 10
 repair_timing -setup -setup_margin 30
 repair_timing -hold -hold_margin 2
 detailed_placement

@@ -9,6 +9,7 @@ set design sth_hub
 set build build/hub
 if {![info exists tile_views]} { set tile_views build/tile/views }
 set platform $::env(PLATFORM_DIR)
+source $::env(LAYOUT_HOOKS)
 if {![info exists corner]} { set corner SS }
 if {![info exists sdc]} { set sdc constraints/sth_hub.func.sdc }
 

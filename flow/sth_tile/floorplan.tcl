@@ -28,7 +28,7 @@ set rows [expr {int(round($core_height / $row_height))}]
 set sites [expr {int(round(2.0 * $rows * $row_height / $site_width))}]
 initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 1.08
 source $platform/openRoad/make_tracks.tcl
-align_tracks
+align_routing_tracks
 set_routing_layers -signal [join $layers -] -clock [join $layers -]
 set die [$block getDieArea]
 set width [expr {[$die dx] / double($unit)}]

@@ -24,7 +24,7 @@ detailed_placement
 
 # repairs at the slow corner on placed wires
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design_all_ports
 repair_timing -setup
 detailed_placement
 check_placement
@@ -51,7 +51,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_failing_paths -file $build/place_failing.json
+write_failing_paths $build/place_failing.json
 
 write_db $build/place.odb
 write_def $build/place.def
