@@ -156,15 +156,17 @@ signoff-tile: $(TILE)/final.gds $(TILE)/synth.v
 # hand-off views of both levels, from the final databases, with the chain descriptions traced from the final
 # netlists
 HANDOFF := $(BUILD)/handoff
-FINAL_CHECKS := TILE_NETLIST=$(TILE)/final.v HUB_NETLIST=$(HUB)/final.v DFT=$(BUILD)/dft-final CHECKS=$(BUILD)/checks-final
+FINAL_CHECKS = TILE_NETLIST=$(TILE)/final.v HUB_NETLIST=$(HUB)/final.v DFT=$(BUILD)/dft-final CHECKS=$(BUILD)/checks-final
 
 handoff: views hub-views gds hub-gds
 	$(MAKE) --no-print-directory chains $(FINAL_CHECKS)
 	rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
-	cp $(TILE)/final.gds $(TILE)/final.v $(TILE)/final.spef $(TILE)/views/sth_tile.lef $(TILE)/views/sth_tile_*.lib \
-	  $(TILE_SDC) $(BUILD)/dft-final/tile_chains.txt $(HANDOFF)/sth_tile
-	cp $(HUB)/final.gds $(HUB)/final.v $(HUB)/final.spef $(HUB)/views/sth_hub.lef $(HUB)/views/sth_hub_*.lib \
-	  $(HUB_SDC) $(BUILD)/dft-final/hub_chains.txt $(BUILD)/dft-final/hub_channels.txt $(HANDOFF)/sth_hub
+	for level in tile hub; do \
+	  for kind in gds v spef; do cp $(BUILD)/$$level/final.$$kind $(HANDOFF)/sth_$$level/sth_$$level.$$kind; done; \
+	  cp $(BUILD)/$$level/views/sth_$$level.lef $(BUILD)/$$level/views/sth_$${level}_*.lib constraints/sth_$$level.*.sdc \
+	    $(BUILD)/dft-final/$${level}_chains.txt $(HANDOFF)/sth_$$level; \
+	done
+	cp $(BUILD)/dft-final/hub_channels.txt $(HANDOFF)/sth_hub
 	@ls $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
 
 # every level from its sources to GDS and its whole sign-off, then the project's own checks on the final netlists
@@ -201,10 +203,16 @@ ci-hub-targets: hub
 ci-hub-early: hub views
 	signoff run signoff/sth_hub.toml --early $(HUB)/place.def --out $(CI)/signoff-hub-early
 
-# the target check must fail on a mirrored tile that is not mirrored and on an unbalanced chain table
+# the target check must fail on a mirrored tile that is not mirrored, on a die taller than the frozen outline and
+# on an unbalanced chain table
 ci-targets-bad-input: tile hub
 	sed -f tests/cases/hub_south_unmirrored.sed $(HUB)/place.def > $(CI)/hub_south_unmirrored.def
 	! python3 flow/check_targets.py hub $(CI)/hub_south_unmirrored.def $(HUB)/chains.tsv --tile-lef $(TILE)/views/sth_tile.lef
+	sed -f tests/cases/hub_die_taller.sed $(HUB)/place.def > $(CI)/hub_die_taller.def
+	! cmp -s $(HUB)/place.def $(CI)/hub_die_taller.def
+	! python3 flow/check_targets.py hub $(CI)/hub_die_taller.def $(HUB)/chains.tsv --tile-lef $(TILE)/views/sth_tile.lef \
+	  > $(CI)/hub_die_taller.log
+	cat $(CI)/hub_die_taller.log && grep -q 'FAIL.*frozen outline' $(CI)/hub_die_taller.log
 	! python3 flow/check_targets.py tile $(TILE)/place.def tests/cases/tile_chains_unbalanced.tsv
 
 ci-own-checks: own-checks

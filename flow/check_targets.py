@@ -30,6 +30,10 @@ CHANNEL_TOLERANCE_UM = 0.3
 EDGE_TOLERANCE_UM = 2.5
 TILE_TOP_LAYER = "M6"
 HUB_TOP_LAYER = "M7"
+# outlines frozen at RTL freeze, width and height
+TILE_OUTLINE_UM = (123.12, 62.64)
+HUB_OUTLINE_UM = (519.106, 141.43)
+OUTLINE_TOLERANCE_UM = 0.001
 NORTH_ROW = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
 SOUTH_ROW = ["u_tile7", "u_tile6", "u_tile5", "u_tile4"]
 
@@ -134,7 +138,16 @@ def cell_area(design, sizes, inside=None):
     return area
 
 
+def check_outline(design, frozen):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    judge("frozen outline", abs(width - frozen[0]) <= OUTLINE_TOLERANCE_UM
+          and abs(height - frozen[1]) <= OUTLINE_TOLERANCE_UM,
+          f"{width:.3f} x {height:.3f} um ({frozen[0]} x {frozen[1]})")
+
+
 def check_tile(design, chains, settings, sizes):
+    check_outline(design, TILE_OUTLINE_UM)
     x0, y0, x1, y1 = design["die"]
     width, height = x1 - x0, y1 - y0
     aspect = width / height
@@ -180,6 +193,7 @@ def check_tile(design, chains, settings, sizes):
 
 
 def check_hub(design, chains, settings, sizes):
+    check_outline(design, HUB_OUTLINE_UM)
     x0, y0, x1, y1 = design["die"]
     tiles = {name: value for name, value in design["components"].items() if value[0] == "sth_tile"}
     judge("tile count", len(tiles) == 8, f"{len(tiles)} tiles")

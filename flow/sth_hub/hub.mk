@@ -87,7 +87,7 @@ $(HUB)/views/sth_hub_%.lib: $(HUB)/final.gds flow/sth_hub/views.tcl flow/sth_hub
 	  { tail -n 30 $(HUB)/views/views_$*.log; exit 1; }
 
 # the placed and the routed hub, drawn by the open layout viewer
-hub-pictures: $(HUB)/img/sth_hub_placed.png $(HUB)/img/sth_hub_routed.png
+hub-pictures: $(HUB)/img/sth_hub_placed.png $(HUB)/img/sth_hub_routed.png $(HUB)/img/sth_hub_small.png
 
 $(HUB)/img/sth_hub_placed.png: $(HUB)/place.odb flow/sth_hub/picture.tcl
 	@mkdir -p $(@D)
@@ -98,6 +98,11 @@ $(HUB)/img/sth_hub_routed.png: $(HUB)/final.def flow/sth_hub/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB)/final.def PICTURE_LEF=$(TILE)/views/sth_tile.lef PICTURE_PNG=$@ \
 	  PICTURE_WIDTH=2000 openroad -no_init -exit flow/sth_hub/picture.tcl > $(HUB)/img/picture_routed.log 2>&1
+
+$(HUB)/img/sth_hub_small.png: $(HUB)/final.def flow/sth_hub/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(HUB)/final.def PICTURE_LEF=$(TILE)/views/sth_tile.lef PICTURE_PNG=$@ \
+	  PICTURE_WIDTH=900 openroad -no_init -exit flow/sth_hub/picture.tcl > $(HUB)/img/picture_small.log 2>&1
 
 # sign-off of the hub's configuration and sources, and of its placed constraints and taps
 signoff-hub-ld:
