@@ -1,14 +1,14 @@
-include = "signoff/sth_hub.limits.toml"
+include = ["signoff/sth_hub.limits.toml", "signoff/sth_hub.$power_mode.toml"]
 design = "designs/sth_hub.json"
 patience = 3
 
 # Power and drop are taken from one workload a run: broadcast compare with random data by default, and the scan
-# shift with -D power_mode=shift -D power_run=test=shift -D tile_mw=3.375, each tile then drawing its own shift power.
+# shift with -D power_mode=shift -D power_run=test=shift. The tiles' power in each workload stands in
+# signoff/sth_hub.func.toml and signoff/sth_hub.shift.toml.
 [vars]
 layout = "build/hub/final.def"
 power_mode = "func"
 power_run = "test=workload"
-tile_mw = 10.565
 
 [files]
 synth = "build/hub/synth.v"
@@ -101,15 +101,12 @@ from = ["u_slot_table.slot_enable", "u_slot_table.slot_width", "u_slot_table.slo
         "u_slot_table.mode"]
 reason = "the table is held still while an apply is pending, and the stream domain copies it only after the synchronized apply request"
 
-# Each tile draws the power of its own sign-off run in the same workload at its supply pins: 10.565 mW in
-# broadcast compare and 3.375 mW in shift (tile run 023).
 # VDD and VSS bumps alternate on a 50 um array, 11 by 3 about the die's centre, and each feeds the M9 straps of
 # its net at points spread over its 16 um pad. The floorplan writes this list to build/hub/bump_sources.toml,
 # from which it is copied here whenever the outline changes.
 [power]
 mode = "$power_mode"
 workload = "$power_run"
-macro_mw.sth_tile = "$tile_mw"
 sources.VDD = [
   ["M9", 9.052, 14.875],
   ["M9", 9.052, 18.875],

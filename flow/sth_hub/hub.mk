@@ -114,5 +114,5 @@ signoff-hub-early: $(HUB)/place.odb
 # whole sign-off of the routed hub, both modes, with each workload's power as its own variant
 signoff-hub: $(HUB)/final.gds $(HUB)/synth.v
 	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-hub
-	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift -D tile_mw=3.375 \
-	  --only power,ir --out $(BUILD)/signoff-hub-shift
+	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift --only power,ir \
+	  --out $(BUILD)/signoff-hub-shift

@@ -11,8 +11,18 @@ define_pdn_grid -name hub -voltage_domains CORE
 add_pdn_stripe -grid hub -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid hub -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid hub -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
 add_pdn_stripe -grid hub -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0 -extend_to_boundary
+
+# The chain port buffers' bands, between the tiles' outer edges and the core's, take a thin M8 pair each, which the
+# M9 straps feed where they cross it. A wide strap within about 1 um of a band leaves no room for its pair, so the
+# wide straps stop 3 um short of the south band and 8 um short of the north one.
+add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0 -number_of_straps 13 \
+  -extend_to_boundary
+set core_height [expr {[[$block getCoreArea] dy] / double($unit)}]
+foreach offset [list 0.05 [expr {$core_height - 0.76}]] {
+  add_pdn_stripe -grid hub -layer M8 -width 0.3 -spacing 0.1 -offset $offset -pitch 20.0 -number_of_straps 1 \
+    -extend_to_boundary
+}
 add_pdn_connect -grid hub -layers {M1 M2}
 add_pdn_connect -grid hub -layers {M2 M5}
 # The stacks from M5 to M8 take at most four rows of cuts: their M6 pads would otherwise be as tall as the M8 strap,

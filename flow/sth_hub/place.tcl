@@ -56,6 +56,21 @@ set_dont_touch [get_cells -hierarchical *.u_cell]
 global_placement -timing_driven -density 0.60
 write_db $build/global.odb
 
+# The placer leaves a port buffer between its pin and its loads, up to 100 um from the pin, which a BUFx2 cannot
+# drive at the limit's slew, so every other port's buffer goes to the core's edge beside its pin.
+foreach bterm [$block getBTerms] {
+  if {[string match clus* [$bterm getName]] || [$bterm getNet] eq "NULL" || [[$bterm getNet] isSpecial]} continue
+  set pin [$bterm getBBox]
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match port_buffer* [$inst getName]]} continue
+    set master [$inst getMaster]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], [$pin xMin]))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], [$pin yMin]))}]
+    $inst setLocation $x $y
+  }
+}
+
 source flow/sth_hub/scan_chains.tcl
 
 # The divider's flops drive the shift clock's root, whose net the repairs leave alone, so the scan input that

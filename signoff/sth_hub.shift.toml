@@ -1,0 +1,3 @@
+# each tile at the power of its own sign-off run on the scan shift (tile run 023)
+[power]
+macro_mw.sth_tile = 3.375
