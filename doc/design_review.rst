@@ -33,7 +33,7 @@ second.
      - clk_shift is divided once in the hub and enters each tile on a port,
        with ``shift_slot`` marking the cycle before each shift edge.
      - hub timing of the chain ports through the tile views; flat timing
-       across the levels
+       across the levels (run 025)
    * - R3
      - A shift count in the header cannot frame a unicast packet with unequal
        widths, so the ingress and egress lose the packet boundary.

@@ -9,14 +9,15 @@ debugging.
 Placement at the chip top
 -------------------------
 
-The hub is a strip of about 501 x 130 um. The stream and APB pins lie on its
+The hub is a strip of 519.1 x 141.4 um (frozen at RTL freeze). The stream and APB pins lie on its
 west edge, which faces the die edge where the test port is, one retiming
 stage away. The north edge carries the chain pins of clusters 0 to 3 and the
 south edge those of clusters 4 to 7, each group directly outside its tile, so
 each cluster's 256 heads and 256 tails should be placed against that stretch
 of edge. Pin order along each stretch is chain order, head c beside tail c,
 with ``clusN_shift_clk``, ``clusN_scan_en`` and ``clusN_capture`` at its
-centre.
+centre. Each chain pin has a buffer of the hub 1 to 2 um inside the edge
+(BUFx2, and BUFx4 for ``clusN_shift_clk``), whose load is budgeted at 20 fF.
 
 Clocks
 ------
@@ -94,5 +95,11 @@ Views
      - hub, tile
      - constraints/
 
-The flow that builds these views, and their state, are described in the
-README and runs/.
+``make handoff`` builds them and collects them, named by level, in
+build/handoff/sth_tile and build/handoff/sth_hub, with the scan channel
+description of the hub. The Liberty views hold the arcs of func mode alone.
+In shift mode the tiles' registers take their test phase through the tile's
+clock muxes, which a view cannot show, so shift-mode timing across the tile
+boundary rests on the flat timing of both netlists (``make flat-timing``,
+run 025 in runs/). The flow that builds these views, and their state, are
+described in the README and runs/.

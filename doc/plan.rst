@@ -548,9 +548,11 @@ west pins, the CRC, slot table, status merge, registers and phase generator.
 Its width follows from the top's synthesis at 52%: the top's own logic is
 2,873 cells (449 um2 with scan flops), well below the 12,000 estimated, so the
 column is 6.3 um wide rather than the 25 um first planned. The die is
-519.2 x 141.4 um. Placement adds about 3,900 spine repeaters and 160 port
-buffers, to about 7,000 cells for the top (run 007). With eight tiles the hub
-holds about 201,600 placed cells against the 204,000 planned.
+519.1 x 141.4 um. Placement adds 4,282 port buffers, 4,120 of them in the
+edge bands, and the spine repeaters, to 10,980 cells for the top (run 024).
+With eight tiles of 24,476 placed cells the hub holds 206,788 placed cells
+against the 204,000 planned. Clock trees and hold repair take the final
+layouts to 13,339 cells in the top and 26,233 in each tile, 223,203 in all.
 
 The spine has about 437 horizontal tracks on M4 and M6. Its densest section,
 at the west column's edge, carries about 270 signals (62%).
@@ -641,11 +643,46 @@ of that outside.
      - 5.00 ns
      - 5.00 ns
 
+Inside each tile, paths cross between clk_strm and clk_shift in both
+directions within one stream cycle, timed with the two clocks in phase at the
+tile's pins. The hub brings them down separate trunks, clk_shift behind its
+divider, so the ECO stage sets the two within half a delay cell of each other
+at the tiles at FF (at most 2.4 ps apart in run 024). The trunks' own on-chip variation
+is then seen only by the flat timing of both levels, which keeps 8 ps of hold
+at FF on these paths in run 025.
+
 The ``cfg_*`` and ``sts_*`` signals are single-cycle paths on clk_strm and are
 timed as such. The configuration path to the farthest tile is about 0.49 ns.
 Chain ports are timed against the forwarded clock at the tile's pins. Heads,
 ``clus_scan_en`` and ``clus_capture`` launch on a rising edge of clk_shift and
 the cluster captures them on the next one.
+
+RTL freeze
+----------
+
+The RTL is frozen. Its last change is commit a81e927, and both levels were
+built and signed off from it (runs 023 to 025). After the freeze an RTL change
+needs a reason from a sign-off report, a review or a failing test, which its
+commit and its run record name. The outlines below are frozen with it, and
+the floorplan check (``flow/check_targets.py``) holds every placed layout to
+them.
+
+.. list-table:: Frozen outlines
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+     - Utilization
+   * - ``sth_tile``
+     - 123.12 x 62.64
+     - 120.96 x 60.48
+     - 54.7% of the core placed, 57.2% final
+   * - ``sth_hub``
+     - 519.106 x 141.43
+     - 515.1 x 139.6
+     - 58.0% of the west column placed; the top's cells and taps fill 17.9%
+       of all its rows (1,357 of 7,600 um2) in the final layout
 
 Verification
 ------------
