@@ -19,3 +19,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 021,sth_hub,route,0.011,0.000,0.002,0,0,1042.8,8512
 021,sth_hub,final,0.013,0.000,0.002,0,0,1043.4,8513
 022,sth_hub,signoff,0.011,0.000,0.005,0,0,1043.4,8513
+023,sth_tile,signoff,0.004,0.000,0.005,0,0,4156.7,26233
+024,sth_hub,placement,0.096,0.000,0.031,,,1177,10980
+024,sth_hub,route,0.007,0.000,0.003,0,0,1357,
+024,sth_hub,final,0.007,0.000,0.003,0,0,1357,13339
+025,sth_hub,flat,0.043,0.000,0.006,,,,

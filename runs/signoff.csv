@@ -1,19 +1,19 @@
 name,figure,value
 sth_hub,bench_cycles_per_shift,4
 sth_hub,bench_unicast_cycles_per_shift,32
-sth_hub,cell_area_um2,1043.37
-sth_hub,core_area_um2,70805.9
-sth_hub,die_area_um2,73432.4
+sth_hub,cell_area_um2,1312.14
+sth_hub,core_area_um2,71903.6
+sth_hub,die_area_um2,73417.2
 sth_hub,excepted_endpoints,1558
 sth_hub,exceptions,21
-sth_hub,hold_slack_ns,0.004997
+sth_hub,hold_slack_ns,0.003902
 sth_hub,max_delays_ns,20
 sth_hub,period_ns,1
-sth_hub,power_mw,89.397
-sth_hub,setup_slack_ns,0.011041
+sth_hub,power_mw,88.4024
+sth_hub,setup_slack_ns,0.006742
 sth_hub,synth_cells,2893
 sth_hub,timed_endpoints,7455
-sth_hub,wire_length_um,222727
+sth_hub,wire_length_um,204538
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
 sth_tile,cell_area_um2,4156.66
