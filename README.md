@@ -64,9 +64,9 @@ Open items:
 - The final layouts hold 9.4% more cells than the 204,000 planned, from the
   clock trees and hold repair; at placement the figure is 1.4% over.
 - Mutants that survive at the hub: a redundant state bit of the sequencer,
-  the expected FIFO's refill term, `u_slot.fetched`, and three selections of
-  the tiles' shift-mode clocks that the RTL, which has no scan path, cannot
-  show (run 024).
+  the expected FIFO's refill term, `u_slot.fetched`, and three faults on the
+  shift-mode clocks (the stream clock mux's select, two phase outputs), which
+  the RTL, having no scan path, cannot show (run 024).
 - The hub's drop on broadcast compare is 1.74% against 1.8%, and the
   sign-off's DRC deck judges 156 of the die's 780 windows.
 - `make signoff` was run here step by step (tile and hub flows, both whole
