@@ -80,7 +80,7 @@ so they stay, with the scan shift simulation of the final netlists standing in.
 Results
 -------
 
-The whole run (``signoff run signoff/sth_hub.toml -j 4 --record``, 72 minutes, most of it in the DRC
+The whole run (``signoff run signoff/sth_hub.toml -j 4 --record``, about 73 minutes, most of it in the DRC
 deck's 156 windows and the mutants) ends::
 
   SIGNOFF OPEN sth_hub (not signed off): 27 passed; open: equiv, rtl; not applicable: frozen, antenna, rebuilt, faults, record
