@@ -81,6 +81,12 @@ max = 4.0
 figure = "bench_unicast_cycles_per_shift"
 max = 32.0
 
+# frozen outline: two rows of four tiles, the spine and side channels, the west
+# column and the chain port bands (die 519.106 x 141.43 um)
+[[goal]]
+figure = "die_area_um2"
+max = 73418.0
+
 # 3% at 1.25 times the workload power is 2.4% at the workload power,
 # shared as 0.6% inside a tile and 1.8% in the top's grid
 [limits]

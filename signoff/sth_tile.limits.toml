@@ -33,6 +33,12 @@ period_ns = 10.0
 name = ["*"]
 uncertainty_ns = [0.010, 0.030]
 
+# frozen outline: the core holds the synthesized cells, scan flops counted, at 52%
+# in 2:1 (120.96 x 60.48 um), with 1.08 um core spacing (die 123.12 x 62.64 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7713.0
+
 # 3% at 1.25 times the workload power is 2.4% at the workload power,
 # shared as 0.6% inside the tile and 1.8% in the top's grid
 [limits]
