@@ -204,7 +204,7 @@ ci-hub-early: hub views
 	signoff run signoff/sth_hub.toml --early $(HUB)/place.def --out $(CI)/signoff-hub-early
 
 # the target check must fail on a mirrored tile that is not mirrored, on a die taller than the frozen outline and
-# on an unbalanced chain table
+# on an unbalanced chain table, and the bump check on a moved bump
 ci-targets-bad-input: tile hub
 	sed -f tests/cases/hub_south_unmirrored.sed $(HUB)/place.def > $(CI)/hub_south_unmirrored.def
 	! python3 flow/check_targets.py hub $(CI)/hub_south_unmirrored.def $(HUB)/chains.tsv --tile-lef $(TILE)/views/sth_tile.lef
@@ -214,6 +214,10 @@ ci-targets-bad-input: tile hub
 	  > $(CI)/hub_die_taller.log
 	cat $(CI)/hub_die_taller.log && grep -q 'FAIL.*frozen outline' $(CI)/hub_die_taller.log
 	! python3 flow/check_targets.py tile $(TILE)/place.def tests/cases/tile_chains_unbalanced.tsv
+	sed -f tests/cases/bump_moved.sed signoff/sth_hub.toml > $(CI)/bump_moved.toml
+	! cmp -s signoff/sth_hub.toml $(CI)/bump_moved.toml
+	! python3 flow/check_bumps.py $(HUB)/bump_sources.toml $(CI)/bump_moved.toml > $(CI)/bump_moved.log
+	cat $(CI)/bump_moved.log && grep -q 'FAIL bump sources of VDD' $(CI)/bump_moved.log
 
 ci-own-checks: own-checks
 

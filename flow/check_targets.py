@@ -211,13 +211,15 @@ def check_hub(design, chains, settings, sizes):
           and all(south[i][1] < south[i + 1][1] for i in range(3)),
           "T7 to T4 west to east, mirrored about the x axis, outer edges on the south edge")
     spine = min(tile[2] for tile in north) - max(tile[2] + tile_height for tile in south)
-    judge("spine channel", abs(spine - SPINE_UM) <= CHANNEL_TOLERANCE_UM, f"{spine:.2f} um (12 um)")
+    judge("spine channel", SPINE_UM - CHANNEL_TOLERANCE_UM <= spine <= SPINE_UM + 0.001,
+          f"{spine:.2f} um (at most {SPINE_UM:g} um)")
     gaps = []
     for row in (north, south):
         for left, right in zip(row, row[1:]):
             gaps.append((left[1] + tile_width, right[1], left[2]))
     widths = [right - left for left, right, _ in gaps]
-    judge("side channels", all(abs(width - SIDE_CHANNEL_UM) <= CHANNEL_TOLERANCE_UM for width in widths),
+    judge("side channels", all(abs(width - SIDE_CHANNEL_UM) <= CHANNEL_TOLERANCE_UM and width <= SPINE_UM
+                               for width in widths),
           f"{min(widths):.2f} to {max(widths):.2f} um (4 um)")
     covered = all(any(box[0] <= left + 0.01 and box[2] >= right - 0.01 and box[1] <= bottom + 0.01
                       and box[3] >= bottom + tile_height - 0.01 for box in design["blockages"])

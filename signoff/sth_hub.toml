@@ -103,7 +103,7 @@ reason = "the table is held still while an apply is pending, and the stream doma
 
 # VDD and VSS bumps alternate on a 50 um array, 11 by 3 about the die's centre, and each feeds the M9 straps of
 # its net at points spread over its 16 um pad. The floorplan writes this list to build/hub/bump_sources.toml,
-# from which it is copied here whenever the outline changes.
+# and the floorplan step fails when it differs from the list here (flow/check_bumps.py).
 [power]
 mode = "$power_mode"
 workload = "$power_run"

@@ -46,7 +46,8 @@ set channel 4.0
 set edge 2.0
 set utilization 0.52
 set tile_rows [expr {int(ceil($tile_height / $row_height))}]
-set spine_rows [expr {int(ceil($spine / $row_height))}]
+# channels are at most their width, so the spine takes the whole rows that fit
+set spine_rows [expr {int(floor($spine / $row_height + 1e-6))}]
 
 # Between each tile's outer edge and the die edge lie three rows for the chain port buffers, and a row left empty
 # beside the tile. They take their height from the edge, so the tiles keep their places.

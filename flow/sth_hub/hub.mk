@@ -33,8 +33,9 @@ $(HUB)/synth.v: $(HUB_SYNTH_RTL) $(TILE)/views/sth_tile_SS.lib constraints/sth_h
 hub-floorplan: $(HUB)/floorplan.odb
 
 $(HUB)/floorplan.odb: $(HUB)/synth.v $(HUB_TILE_VIEWS) flow/sth_hub/floorplan.tcl flow/sth_hub/taps.tcl \
-  flow/sth_hub/pdn.tcl $(HUB_FLOW) $(HUB_SDC)
+  flow/sth_hub/pdn.tcl flow/check_bumps.py signoff/sth_hub.toml $(HUB_FLOW) $(HUB_SDC)
 	$(LAYOUT) -log $(HUB)/floorplan.log flow/sth_hub/floorplan.tcl > /dev/null || { tail -n 30 $(HUB)/floorplan.log; exit 1; }
+	python3 flow/check_bumps.py $(HUB)/bump_sources.toml signoff/sth_hub.toml || { rm -f $@; exit 1; }
 
 # hub: port buffers, placement, chains and repairs
 hub-place: $(HUB)/place.odb
