@@ -5,7 +5,8 @@ The plan was reviewed twice against the requirements before the RTL was
 written. Each row gives a case that the plan failed, how severe it was, the fix
 that the specification (doc/plan.rst) now carries and the test or run that
 covers it. Rows R1 to R10 come from the first review and S1 to S5 from the
-second.
+second. Rows G1 to G7 come from a third review, of the clock gating added
+after the RTL freeze, held before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -134,3 +135,55 @@ second.
        has acknowledged, the hub refuses writes to the table and to tile
        settings with PSLVERR.
      - bench run ``test=regs``; crossing check of the settings as static data
+   * - G1
+     - The shift constraints held the scan enable port at 1. A clock gate
+       whose test enable is held at 1 passes no edge in the timer, so in
+       shift mode about 4,400 gated flops of each tile and 250 of the top
+       would have had no clock and no hold check on their chain hops.
+     - high
+     - The shift constraints hold the scan flops' scan enable pins at 1,
+       found by query, and give the scan enable port an input delay on the
+       level's test phase.
+     - sign-off ``constrained`` and shift-mode slack at both levels
+   * - G2
+     - The hub's clock step builds trees only on the listed clock roots, so
+       the stream-domain table copy would hang 89 flops on one ICGx1, about
+       40 fF against 46 fF, with a clock slew far above the 60 ps limit.
+     - high
+     - The hub's clock step also lists every gate's output net.
+     - sign-off ``clocks`` and ``electrical`` at the hub
+   * - G3
+     - Port budgets count from the mean arrival of all registers of a clock,
+       78% of the tile's clk_strm registers are gated and the port registers
+       are free, so a 6 ps offset between the two groups moves the reference
+       by 4.7 ps against a 4.2 ps margin.
+     - medium
+     - The gated and free means must agree within 5 ps at SS and FF, and the
+       clock step reports both.
+     - tile clock step report; sign-off ``slack`` on the port paths
+   * - G4
+     - The hub's read data also clears in the response state. With its
+       enable on completed reads alone, a refused read after a read of ID
+       would return the old data with PSLVERR, where the interface requires 0.
+     - medium
+     - The enable covers every cycle in which the access sequence loads or
+       clears the read data.
+     - bench run ``test=regs``
+   * - G5
+     - A gate on the one-bit table mode costs more clock load (2.06 fF) than
+       the flop it spares (0.45 fF).
+     - low
+     - The mode bit keeps its hold multiplexer.
+     - none needed
+   * - G6
+     - The enable rule excluded the APB settings and the hub request capture,
+       whose enables come from APB inputs.
+     - low
+     - An APB input with its 4.5 ns budget is allowed, with about 5 ns left
+       at the gate.
+     - sign-off gating checks at SS
+   * - G7
+     - Two flop counts were wrong (tile APB settings 280, hub request 46).
+     - low
+     - Corrected in the table.
+     - none needed

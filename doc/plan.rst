@@ -350,6 +350,97 @@ an AND with not ``test_mode``. The enable alone is not enough in shift mode,
 because clk_scan rests high while the phase generator is in reset and the
 gate's latch may hold a one from power-up.
 
+Clock gating
+~~~~~~~~~~~~
+
+A register bank that loads on one enable and holds its value otherwise is
+clocked through its own clock gate (``sth_icg``) and loads at every edge of
+the gated clock, so it needs no hold multiplexer. The gate's test enable is
+the level's scan enable (``scan_en`` in the tile, ``test_scan_en`` in the
+hub). In shift mode that is 1, so every gate passes its level's test phase,
+every gated flop shifts, and the gated flops stay in the chains in the same
+order as the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and bank
+     - Clock
+     - Gates
+     - Flops
+     - Enable
+   * - tile, FIFO storage slot (23 per FIFO)
+     - clk_strm
+     - 92
+     - 3,680
+     - the FIFO accepts a push and the write pointer selects the slot
+   * - tile, FIFO head register
+     - clk_strm
+     - 4
+     - 160
+     - the FIFO advances, or stream reset
+   * - tile, working copies (pattern, capture, chain mask)
+     - clk_strm
+     - 1
+     - 280
+     - an accepted APPLY header, or stream reset
+   * - tile, APB settings (pattern, capture, eight mask words)
+     - clk_apb
+     - 10
+     - 280
+     - a write accepted to that word at the end of its setup phase, or APB
+       reset
+   * - hub, slot table entry (eight entries)
+     - clk_apb
+     - 8
+     - 88
+     - a write to that entry, or APB reset
+   * - hub, stream-domain copy of the table (``cfg_*``)
+     - clk_strm
+     - 1
+     - 89
+     - the copy is armed, or stream reset
+   * - hub, captured APB request (write, address, data, stream state)
+     - clk_apb
+     - 1
+     - 46
+     - an access starts in the idle state, or APB reset
+   * - hub, read data
+     - clk_apb
+     - 1
+     - 32
+     - every cycle in which the access sequence loads or clears the read
+       data, or APB reset
+
+The table mode bit keeps its hold multiplexer, since a gate's clock pin
+loads the clock more than one flop does. Each enable is a register output,
+a few gates behind registers of the gate's own clock, or an APB input with
+its budget, because the gate's clock pin lies ahead of the tree below it and
+its latch must see the enable before that earlier edge. A bank with a reset
+value keeps its synchronous reset, and its enable includes the synchronized
+reset of its domain, so that the reset is taken at the first gated edge. The
+FIFO storage slots have no reset. A slot is read only while its filled flag
+is set, and the read select is one-hot, so an unwritten slot never reaches
+the head register. The four-state reset simulation shows that no control
+output is unknown after reset without it.
+
+Registers that load in most stream cycles, such as the slot unit's gearbox,
+the ring, and the head and tail registers, are not gated. The control flops
+of each FIFO (filled flags and pointers) are not gated either, since they
+change on most pushes and pops.
+
+A gate whose test enable is held at 1 by case analysis passes no clock edge
+in the timer, which would leave every gated flop unclocked in shift mode.
+The shift constraints of each level therefore hold the scan flops' scan
+enable pins at 1, found by query, rather than the scan enable port, and
+give the port an input delay on the level's test phase. The clock tree
+balances the gated branches against the free ones. Port budgets count from
+the mean arrival of all registers of a clock, most of which are gated in the
+tile, while the port registers are free, so the mean arrivals of the gated
+and free registers must agree within 5 ps at SS and FF. The clock step
+reports both. In the hub, the clock step builds a tree on every gate's
+output net as well as on the clock roots.
+
 Hub
 ---
 
