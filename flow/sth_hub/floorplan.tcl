@@ -108,8 +108,9 @@ dict for {index tile} $tiles {
     error "[$tile getName] lies outside the core"
   }
 }
-if {[microns [expr {$spine_high - $spine_low}]] < $spine} {
-  error [format "spine of %.3f um, under %.1f um" [microns [expr {$spine_high - $spine_low}]] $spine]
+set spine_width [microns [expr {$spine_high - $spine_low}]]
+if {$spine_width > $spine + 1e-3 || $spine_width < $spine - $row_height} {
+  error [format "spine of %.3f um, not the whole rows under %.1f um" $spine_width $spine]
 }
 puts [format "spine: %.3f to %.3f um" [microns $spine_low] [microns $spine_high]]
 
