@@ -303,12 +303,19 @@ def read_table(path):
     return chains
 
 
-def trace_level(level, scan_in, table, end):
-    chains = {}
-    for chain in sorted(table):
-        net = (scan_in, chain)
+def input_port(level, name):
+    def start(chain):
+        net = (name, chain)
         if level.driver.get(net) != ("port", net):
             fail(f"no input port {display(net)}")
+        return net
+    return start
+
+
+def trace_level(level, start, table, end):
+    chains = {}
+    for chain in sorted(table):
+        net = start(chain)
         rows = []
         while True:
             sinks = level.forward(net)
@@ -376,7 +383,7 @@ def write_description(path, sources, paragraph, columns, rows):
         handle.writelines("\t".join(str(row[column]) for column in columns) + "\n" for row in rows)
 
 
-def write_level(path, sources, chains):
+def write_level(path, sources, chains, start="the chain's scan input port", origin="the scan input port"):
     rows = []
     for chain, cells in chains.items():
         parity = 0
@@ -384,12 +391,12 @@ def write_level(path, sources, chains):
             parity ^= cell["inversion"]
             rows.append(dict(cell, chain=chain, position=position, inversion=int(cell["inversion"]),
                              parity=int(parity)))
-    write_description(path, sources, """One row a scan element of each chain of the level, in shift order from the
-        chain's scan input port to its end. Columns: chain; position, 0 at the scan input; instance; master cell;
+    write_description(path, sources, f"""One row a scan element of each chain of the level, in shift order from
+        {start} to its end. Columns: chain; position, 0 at the scan input; instance; master cell;
         kind, flop for a scan flop, lockup for the latch that ends the chain, and end for the port or tile pin
-        that the lockup drives; inversion, 1 when the segment from the previous row's output (the scan input port
+        that the lockup drives; inversion, 1 when the segment from the previous row's output ({origin}
         for position 0) through the buffers and inverters between them and through the cell itself inverts (a
-        scan flop drives only QN, so each flop inverts); parity, the inversion from the scan input port to that
+        scan flop drives only QN, so each flop inverts); parity, the inversion from {origin} to that
         row's output. The end row's parity is that of the whole chain.""",
                       ["chain", "position", "instance", "master", "kind", "inversion", "parity"], rows)
 
@@ -430,7 +437,7 @@ if arguments.level == "tile":
     if "sth_tile" not in modules:
         fail(f"{arguments.netlist}: no module sth_tile")
     level = Level(modules["sth_tile"], cell_outputs, {}, "scan_out")
-    chains = trace_level(level, "scan_in", table, lambda chain: ("port", ("scan_out", chain)))
+    chains = trace_level(level, input_port(level, "scan_in"), table, lambda chain: ("port", ("scan_out", chain)))
     for chain, rows in chains.items():
         source = chain_clock(level, chain, rows)
         if source != (("port", ("clk_scan", None)), 0):
@@ -441,7 +448,7 @@ if arguments.level == "tile":
               f"parity {sum(row['inversion'] for row in rows) % 2}")
     sys.exit(0)
 
-# hub: the top's chains
+# hub: the tiles and their phases
 tile_modules = read_netlist(arguments.tile_netlist)
 if "sth_hub" not in modules or "sth_tile" not in tile_modules:
     fail("no module sth_hub or sth_tile in the netlists given")
@@ -449,13 +456,6 @@ tile_ports = Module("sth_tile")
 tile_ports.ports = tile_modules["sth_tile"].ports
 tile_ports.widths = {name: tile_modules["sth_tile"].widths[name] for name in tile_ports.ports}
 level = Level(modules["sth_hub"], cell_outputs, {"sth_tile": tile_ports}, "test_so")
-top = trace_level(level, "test_si", table, lambda chain: None)
-
-# phases of the top and the tiles
-for chain, rows in top.items():
-    phase = phase_of(chain_clock(level, chain, rows), f"top chain {chain}")
-    if phase != 0:
-        fail(f"top chain {chain} is on test_ph{phase}, not test_ph0")
 phases = {}
 for instance, master in level.cells.items():
     if master in level.macros:
@@ -466,6 +466,16 @@ for instance, master in level.cells.items():
         if phases[instance] != (number + 1) % 4:
             fail(f"{instance} is on test_ph{phases[instance]}, not test_ph{(number + 1) % 4}")
 tiles = sorted(phases, key=lambda instance: int(TILE.match(instance).group(1)))
+if not tiles:
+    fail(f"{arguments.netlist}: no tile instances")
+
+# the top's chains, each from the last tile's second chain of its channel to test_so
+top = trace_level(level, lambda chain: level.pin(tiles[-1], "scan_out", 2 * chain + 1), table,
+                  lambda chain: ("port", ("test_so", chain)))
+for chain, rows in top.items():
+    phase = phase_of(chain_clock(level, chain, rows), f"top chain {chain}")
+    if phase != 0:
+        fail(f"top chain {chain} is on test_ph{phase}, not test_ph0")
 
 # the tile's description
 tile_chains = {}
@@ -486,31 +496,42 @@ for line in lines[1:]:
 # channels from test_si to test_so
 channels = {}
 for channel in sorted(top):
-    rows = [dict(row, phase=0) for row in top[channel][:-1]]
-    segments = [("top", channel)]
-    inversion = top[channel][-1]["inversion"]
-    end = top[channel][-1]["instance"]
-    while end != f"test_so[{channel}]":
-        instance, _, pin = end.partition("/")
-        number = int(pin[len("scan_in["):-1]) if pin.startswith("scan_in[") else -1
-        if instance not in phases or number not in tile_chains:
-            fail(f"channel {channel} ends at {end}")
-        segments.append((instance, number))
-        for row in tile_chains[number][:-1]:
-            rows.append(dict(row, instance=f"{instance}/{row['instance']}", phase=phases[instance],
-                             inversion=row["inversion"] ^ inversion))
-            inversion = 0
-        sinks = level.forward(level.pin(instance, "scan_out", number))
+    rows = []
+    segments = []
+    inversion = 0
+    net = input_port(level, "test_si")(channel)
+    while True:
+        sinks = level.forward(net)
+        where = rows[-1]["instance"] if rows else "the input"
         if len(sinks) != 1:
-            fail(f"channel {channel}: {instance}/scan_out[{number}] reaches {len(sinks)} scan inputs")
+            fail(f"channel {channel}: {display(net)} after {where} reaches {len(sinks)} scan inputs")
         (owner, key), path = sinks[0]
-        if owner != "port" and level.cells[owner] not in level.macros:
-            fail(f"channel {channel}: {instance}/scan_out[{number}] reaches {owner}.{display(key)}")
-        inversion = tile_chains[number][-1]["inversion"] ^ path
-        end = display(key) if owner == "port" else f"{owner}/{display(key)}"
-    rows.append({"instance": end, "master": "port", "kind": "end", "phase": 0, "inversion": inversion})
+        if owner == "port":
+            fail(f"channel {channel}: {display(net)} after {where} reaches {display(key)} without the top's chain")
+        if level.cells[owner] not in level.macros:
+            break
+        number = key[1] if key[0] == "scan_in" else -1
+        if number not in tile_chains:
+            fail(f"channel {channel} reaches {owner}/{display(key)}")
+        segments.append((owner, number))
+        for row in tile_chains[number][:-1]:
+            rows.append(dict(row, instance=f"{owner}/{row['instance']}", phase=phases[owner],
+                             inversion=row["inversion"] ^ inversion ^ path))
+            inversion = path = 0
+        inversion = tile_chains[number][-1]["inversion"]
+        net = level.pin(owner, "scan_out", number)
 
-    planned = [("top", channel)] + [(instance, 2 * channel + half) for instance in tiles for half in (0, 1)]
+    # the top's trace starts at this same net, so its first row holds the path from the tile pin
+    if net != level.pin(tiles[-1], "scan_out", 2 * channel + 1) or owner != top[channel][0]["instance"]:
+        fail(f"channel {channel}: {display(net)} after {where} reaches {owner}, "
+             f"not the head of top chain {channel}")
+    segments.append(("top", channel))
+    for row in top[channel][:-1]:
+        rows.append(dict(row, phase=0, inversion=row["inversion"] ^ inversion))
+        inversion = 0
+    rows.append(dict(top[channel][-1], phase=0))
+
+    planned = [(instance, 2 * channel + half) for instance in tiles for half in (0, 1)] + [("top", channel)]
     if segments != planned:
         fail(f"channel {channel} runs through {segments}, the plan through {planned}")
 
@@ -540,10 +561,11 @@ for channel in sorted(top):
             bit += row["kind"] == "flop"
     channels[channel] = rows
 
-write_level(arguments.out_chains, [arguments.netlist, arguments.table], top)
+write_level(arguments.out_chains, [arguments.netlist, arguments.table], top,
+            f"the tile pin that feeds it ({tiles[-1]}/scan_out[2 chain + 1])", "that tile pin")
 write_description(arguments.out_channels, [arguments.netlist, arguments.table, arguments.tile_description],
                   """One row a scan element of each scan channel of sth_hub, in shift order from test_si[channel]
-    to test_so[channel]: the top's chain, then chains 2 channel and 2 channel + 1 of each tile in stream order.
+    to test_so[channel]: chains 2 channel and 2 channel + 1 of each tile in stream order, then the top's chain.
     Columns: channel; bit, the shift stage that holds the bit, 0 at test_si, or - for a lockup that only holds
     its chain's last bit through its phase's high half; instance, tile cells under their tile instance
     (u_tile3/...); master cell; kind, flop, lockup or end (test_so); phase, the test phase that clocks the element

@@ -28,8 +28,10 @@ $(DFT)/scan_shift.pass: $(DFT)/hub_channels.txt $(HUB_NETLIST) $(TILE_NETLIST) d
 	  --channels $(DFT)/hub_channels.txt --work $(DFT)/scan_shift $(HUB_NETLIST) $(TILE_NETLIST)
 	touch $@
 
-# A tile netlist with one scan input tied low must fail the trace and the shift, and a chain table with two
-# cells swapped must fail the trace; each run must fail for that reason, not for another.
+# A tile netlist with one scan input tied low must fail the trace and the shift, a chain table with two
+# cells swapped must fail the trace, and so must a hub netlist whose test_si[0] and test_si[1] are swapped,
+# since each channel must reach the top's chain of its own number after T7. Each run must fail for that
+# reason, not for another.
 DFT_BAD := $(DFT)/bad
 dft-bad-input: $(DFT)/hub_channels.txt
 	rm -rf $(DFT_BAD) && mkdir -p $(DFT_BAD)
@@ -46,3 +48,8 @@ dft-bad-input: $(DFT)/hub_channels.txt
 	! python3 dft/chains.py --platform $(PLATFORM_DIR) tile $(TILE_NETLIST) $(DFT_BAD)/chains.tsv \
 	  $(DFT_BAD)/tile_chains.txt > $(DFT_BAD)/trace_swap.log
 	cat $(DFT_BAD)/trace_swap.log && grep -q 'table has' $(DFT_BAD)/trace_swap.log
+	sed -f tests/cases/hub_channel_inputs_swapped.sed $(HUB_NETLIST) > $(DFT_BAD)/hub.v
+	! cmp -s $(HUB_NETLIST) $(DFT_BAD)/hub.v
+	! python3 dft/chains.py --platform $(PLATFORM_DIR) hub $(DFT_BAD)/hub.v $(HUB_CHAIN_TABLE) $(TILE_NETLIST) \
+	  $(DFT)/tile_chains.txt $(DFT_BAD)/hub_chains.txt $(DFT_BAD)/hub_channels.txt > $(DFT_BAD)/trace_order.log
+	cat $(DFT_BAD)/trace_order.log && grep -q 'not the head of top chain 0' $(DFT_BAD)/trace_order.log

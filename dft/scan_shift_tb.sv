@@ -108,14 +108,20 @@ module scan_shift_tb;
     @(negedge clk_test);
     rst_strm_n = 1'b1;
 
-    // drive and strobe half a clk_test period after test_ph0 falls, away from every clock edge
-    @(posedge test_ph0_out);
-    for (int shift = 0; shift < shifts; shift++) begin
-      @(negedge test_ph0_out);
+    // As a tester would: test_si is launched by the clk_test edge that raises test_ph1, on which T0 takes it,
+    // and test_so is strobed after the rise of test_ph0, while the top's lockups still hold the bit that they
+    // passed at its last fall. Each is half a clk_test period after its edge, away from every clock edge.
+    for (int shift = 0; shift <= shifts; shift++) begin
+      @(posedge test_ph0_out);
       #(TEST_PERIOD / 2);
-      seen[shift] = test_so;
-      sent[shift] = $urandom;
-      test_si = sent[shift];
+      if (shift > 0)
+        seen[shift - 1] = test_so;
+      @(posedge clk_test);
+      #(TEST_PERIOD / 2);
+      if (shift < shifts) begin
+        sent[shift] = $urandom;
+        test_si = sent[shift];
+      end
     end
 
     for (int p = 0; p < CHANNELS; p++) begin

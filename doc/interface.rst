@@ -110,20 +110,27 @@ Hub ports
    * - ``test_si``
      - in
      - 4
-     - test_ph0
-     - scan channel inputs
+     - test_ph1
+     - scan channel inputs, taken by T0 on test_ph1
    * - ``test_so``
      - out
      - 4
-     - test_ph0
-     - scan channel outputs
+     - test_ph0, falling edge
+     - scan channel outputs, from the top's lockup latches
    * - ``test_ph0_out``
      - out
      - 1
      -
      - test_ph0, so the tester knows the shifting edge of clk_test
 
-In the RTL before scan insertion, ``test_so`` is driven low.
+In the RTL, ``test_si[p]`` drives chain 2p of T0 and ``test_so[p]`` is driven
+by chain 2p + 1 of T7. The layout inserts top chain p between T7 and
+``test_so[p]``.
+
+T0 takes ``test_si`` at each rising edge of test_ph1, one clk_test period
+after test_ph0 rises. ``test_so`` changes after each falling edge of test_ph0,
+when the top's lockup latches open, and holds until the next one. The port
+budgets in doc/plan.rst (Timing budgets) count from these edges.
 
 Tile ports
 ----------

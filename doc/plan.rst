@@ -595,14 +595,19 @@ the phase generator's two flops. The tile has eight chains and the top four,
 balanced within 5% in each level. All flops of a level are on that level's
 phase, so each chain has one phase. Every chain ends in a lockup latch
 (DLLx1, transparent while its phase is low). At the hub, scan channel p
-(``test_si[p]`` to ``test_so[p]``, p = 0 to 3) runs through top chain p and
-then chains 2p and 2p + 1 of T0, T1 and so on to T7, in stream order. Every
-tile boundary is a crossing into the next phase, 2.5 ns later, which the
-lockup turns into a hold check with 2.5 ns of margin. At the two crossings
-from phase 3 to phase 0 (T2 to T3 and T6 to T7) the lockup holds one extra
-bit. The chain description lists, for each channel, the scan cells from scan
-in to scan out with the inversion of each segment (the ASAP7 scan flop has
-only an inverted output) and the extra lockup bits.
+(``test_si[p]`` to ``test_so[p]``, p = 0 to 3) runs through chains 2p and
+2p + 1 of T0, T1 and so on to T7, in stream order, and then through top chain
+p. ``test_si[p]`` reaches T0 as in the RTL, and the lockup latch of top chain
+p drives ``test_so[p]``. Every tile boundary is a crossing into the next
+phase, 2.5 ns later, which the lockup turns into a hold check with 2.5 ns of
+margin. At the two crossings from phase 3 to phase 0 (T2 to T3 and T6 to T7)
+the lockup holds one extra bit. T7 and the top both shift on test_ph0, so the
+step from T7 into the top chain is no crossing and holds no extra bit, and a
+channel is two shifts longer than its count of flops. T0 takes ``test_si`` on
+test_ph1, and ``test_so`` changes when test_ph0 falls. The chain description
+lists, for each channel, the scan cells from scan in to scan out with the
+inversion of each segment (the ASAP7 scan flop has only an inverted output)
+and the extra lockup bits.
 
 Floorplan
 ---------
@@ -729,10 +734,18 @@ of that outside.
      - clk_apb
      - 4.50 ns
      - 4.50 ns
-   * - ``test_si``, ``test_so``
-     - test_ph0 (``test_ph0_out``)
+   * - ``test_si``
+     - test_ph1, 2.5 ns after ``test_ph0_out`` rises
      - 5.00 ns
+     -
+   * - ``test_so``
+     - falling edge of test_ph0 (``test_ph0_out``)
+     -
      - 5.00 ns
+   * - ``test_scan_en`` (shift mode)
+     - test_ph0
+     - 5.00 ns
+     -
 
 Inside each tile, paths cross between clk_strm and clk_shift in both
 directions within one stream cycle, timed with the two clocks in phase at the

@@ -1,11 +1,11 @@
-# Four top chains by location, each from test_si[p] to a lockup latch that drives tile T0's scan_in[2p].
+# Four top chains by location, each from tile T7's scan_out[2p + 1] to a lockup latch that drives test_so[p].
 # The column's flops are taken from the top down and cut into four equal parts.
 
 set block [ord::get_db_block]
 set chains 4
 set scan_cell {^SDFHx\d+_ASAP7_75t_}
 set lockup [[ord::get_db] findMaster DLLx1_ASAP7_75t_R]
-set first_tile [$block findInst u_tile0]
+set last_tile [$block findInst u_tile7]
 
 set column {}
 set station {}
@@ -68,8 +68,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend cells {*}$stream_cells
 
-  # Each chain ends on a stream register, as the tile's chain that it feeds begins on one, and never on a
-  # synchronizer's first stage, which would then feed the lockup as well as its second stage.
+  # Each chain ends on a stream register, and never on a synchronizer's first stage, which would then feed the
+  # lockup as well as its second stage.
   set last [expr {[llength $cells] - 1}]
   while {$last > 0 && ([string match *stage1* [[lindex $cells $last] getName]] ||
                        [string match u_shift_div.* [[lindex $cells $last] getName]] ||
@@ -78,11 +78,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set cells [concat [lreplace $cells $last $last] [list [lindex $cells $last]]]
 
-  # the net from test_si[p], or from its port buffer, into the tile
-  set tile_pin [$first_tile findITerm "scan_in\[[expr {2 * $chain}]\]"]
-  set net [$tile_pin getNet]
-  if {$net eq "NULL"} { error "u_tile0/scan_in\[[expr {2 * $chain}]\] is not driven" }
+  # T7's scan_out[2p + 1] leaves the net into the port buffers of test_so[p], which are kept from changes, and
+  # drives the chain instead
+  set tile_pin [$last_tile findITerm "scan_out\[[expr {2 * $chain + 1}]\]"]
+  set port_net [[$block findBTerm "test_so\[$chain\]"] getNet]
+  while {$port_net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "NULL" || ![string match port_buffer* [[$driver getInst] getName]]} break
+    set port_net [[[$driver getInst] findITerm A] getNet]
+  }
+  if {$port_net eq "NULL" || $driver eq "NULL" || [$driver getId] != [$tile_pin getId]} {
+    error "test_so\[$chain\] is not driven by u_tile7/scan_out\[[expr {2 * $chain + 1}]\]"
+  }
   $tile_pin disconnect
+  set net [odb::dbNet_create $block "scan_chain_${chain}_in"]
+  $tile_pin connect $net
 
   set position 0
   foreach cell $cells {
@@ -97,14 +110,12 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     incr position
   }
 
-  # the latch holds the last bit through the low phase, so the tile's phase 2.5 ns later still sees it
+  # the latch holds the last bit through the low phase, so the tester can strobe it at the next falling edge
   set tail [lindex $cells end]
   set latch [odb::dbInst_create $block $lockup "scan_lockup_$chain"]
   [$latch findITerm D] connect $net
   [$latch findITerm CLK] connect [[$tail findITerm CLK] getNet]
-  set out [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-  [$latch findITerm Q] connect $out
-  $tile_pin connect $out
+  [$latch findITerm Q] connect $port_net
   $latch setLocation [[$tail getBBox] xMin] [[$tail getBBox] yMin]
   $latch setPlacementStatus PLACED
   lappend description [list $chain $position [$latch getName] lockup]
