@@ -25,9 +25,12 @@ set_clock_uncertainty -hold 10 [all_clocks]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# shift mode: the clock muxes select the phases and every scan flop takes its scan input
+# shift mode: the clock muxes select the phases
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports test_scan_en]
+# Every scan flop of the top takes its scan input. The case is set on the flops' own pins, not on test_scan_en,
+# because a clock gate whose test enable is held at 1 passes no edge in the timer, and test_scan_en is that test
+# enable in the top and in every tile.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 
 # The functional clocks are stopped while the chains shift. The hub's muxes pass only the phases, but the tiles
 # take clk_strm and clk_apb straight from the ports, and their views would otherwise time functional arcs here.
@@ -51,14 +54,20 @@ set_load 10 [get_ports {strm_out_* apb_pr* apb_pslverr test_so* test_ph0_out}]
 source /opt/signoff/sdc.tcl
 
 # scan channels
+# Each test_si enters chain 2p of T0, which shifts on test_ph1, so the tester launches it at the clk_test edge that
+# raises test_ph1, 2.5 ns after test_ph0.
+set first_tile [at_mean_arrival test_ph1]
+set_input_delay {*}$first_tile -max 5000 [get_ports test_si*]
+set_input_delay {*}$first_tile -min 0 [get_ports test_si*]
+# Each test_so is driven by a lockup latch of the top, which opens at the falling edge of test_ph0, so the port
+# counts from that edge and the tester strobes it at the next one.
 set phase [at_mean_arrival test_ph0]
-set_input_delay {*}$phase -max 5000 [get_ports test_si*]
-set_input_delay {*}$phase -min 0 [get_ports test_si*]
-set_output_delay {*}$phase -max 5000 [get_ports test_so*]
-set_output_delay {*}$phase -min 0 [get_ports test_so*]
+set_output_delay {*}$phase -clock_fall -max 5000 [get_ports test_so*]
+set_output_delay {*}$phase -clock_fall -min 0 [get_ports test_so*]
 
-# functional ports meet registers of the chip and the clusters on other phases, so they take the channels' budget
-set inputs [get_ports {strm_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* clus*_tail*}]
+# functional ports meet registers of the chip and the clusters on other phases, so they take the channels' budget;
+# test_scan_en reaches only the clock gates here, and is held for the whole shift
+set inputs [get_ports {strm_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* clus*_tail* test_scan_en}]
 set outputs [get_ports {strm_out_* apb_prdata* apb_pready apb_pslverr clus*_head*}]
 set_input_delay {*}$phase -max 5000 $inputs
 set_input_delay {*}$phase -min 0 $inputs

@@ -44,9 +44,10 @@ model = [
   "rtl/sth_tile.sv",
 ]
 
-# port budgets in shift mode: every port against test_ph0, as the scan channels
+# port budgets in shift mode: test_si against test_ph1 of the first tile, test_so against the fall of test_ph0
+# at the top's lockup latches, and every other port against test_ph0
 [[timing.port]]
-name = ["test_si*", "test_so*", "strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
+name = ["test_si*", "test_so*", "test_scan_en", "strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
@@ -56,12 +57,12 @@ output_ns = [0.0, 5.0]
 hold = { test_scan_en = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
-reason = "the top's flops are swapped for scan flops and stitched into four chains after the first placement, each between its channel input and the first tile"
+reason = "the top's flops are swapped for scan flops and stitched into four chains after the first placement, each between the last tile and its channel output"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each top chain ends in a lockup latch, open while test_ph0 is low, for the crossing into the first tile's phase"
+reason = "each top chain ends in a lockup latch, open while test_ph0 is low, which holds test_so for the tester's strobe at the next edge"
 
 [[allow]]
 what = "unread_input"
