@@ -2,8 +2,9 @@ source /opt/signoff/sdc.tcl
 
 # every clock mux selects clk_scan, the reset synchronizers are bypassed and the cluster controls are held low
 set_case_analysis 1 [get_ports test_mode]
-# every scan flop takes SI
-set_case_analysis 1 [get_ports scan_en]
+# Every scan flop takes SI. The case is set on the flops' own pins, not on scan_en, because a clock gate whose
+# test enable is held at 1 passes no edge in the timer, and scan_en is that test enable.
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDFH*"] -filter "name == SE"]
 # The functional clocks end at the clock muxes, which select clk_scan. They are held so that the timer does not
 # take them for data inputs.
 set_case_analysis 0 [get_ports {clk_strm clk_shift clk_apb}]
@@ -34,8 +35,9 @@ set_input_delay {*}$scan -min 0 [get_ports scan_in*]
 set_output_delay {*}$scan -max 2500 [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
-# functional ports, which meet registers of the hub and the cluster on other phases
-set inputs [get_ports -filter "direction == input" {strm_in_* cfg_* shift_slot clus_tail*}]
+# functional ports, which meet registers of the hub and the cluster on other phases; scan_en reaches only the
+# clock gates here, and is held for the whole shift
+set inputs [get_ports -filter "direction == input" {strm_in_* cfg_* shift_slot clus_tail* scan_en}]
 set outputs [get_ports -filter "direction == output" {strm_out_* cfg_ack sts_* clus_head*}]
 set_input_delay {*}$scan -max 5000 $inputs
 set_input_delay {*}$scan -min 0 $inputs

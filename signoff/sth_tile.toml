@@ -70,7 +70,7 @@ output_ns = [0.0, 5.0]
 
 # in shift mode every other data port meets registers of the hub or the cluster on other phases
 [[timing.port]]
-name = ["strm_*", "cfg_*", "shift_slot", "sts_*", "clus_head*", "clus_tail*"]
+name = ["strm_*", "cfg_*", "shift_slot", "sts_*", "clus_head*", "clus_tail*", "scan_en"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]

@@ -160,6 +160,14 @@ insert_buffer -net [get_nets clk_test] -buffer_cell $delay_cell -buffer_name clk
 detailed_placement
 
 # the top's trees
+# The builder leaves a net behind a clock gate without a tree unless it is listed, so the gates' outputs join
+# the roots.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend top_roots [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+puts "clock trees on [llength $top_roots] nets"
 clock_tree_synthesis -clk_nets $top_roots -root_buf BUFx12f_ASAP7_75t_R \
   -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -max_skew 30 -no_gate_clones
 

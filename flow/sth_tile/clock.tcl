@@ -85,6 +85,7 @@ estimate_parasitics -placement
 report_design_area
 report_trees
 report_port_registers
+report_gated_registers clk_strm
 report_scenes
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 

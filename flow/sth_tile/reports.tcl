@@ -61,3 +61,49 @@ proc report_scenes {} {
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
+
+# Mean clock arrival of the stream registers behind the clock gates and of the free ones. Port budgets count from
+# the mean of all, and the port registers are free, so the two must agree within 5 ps.
+proc gated_sinks {net} {
+  set names {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend names {*}[gated_sinks [$out getNet]] }
+      }
+    } else {
+      lappend names [$inst getName]
+    }
+  }
+  return $names
+}
+
+proc report_gated_registers {clock} {
+  set gated [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach name [gated_sinks [[$inst findITerm GCLK] getNet]] { dict set gated $name 1 }
+  }
+  foreach scene {SS_func FF_func} {
+    set sums {gated 0.0 free 0.0}
+    set counts {gated 0 free 0}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set name [string map {\\ {}} [get_full_name [get_property $pin instance]]]
+      set group [expr {[dict exists $gated $name] ? "gated" : "free"}]
+      with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
+      if {![regexp {r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no arrival at [get_full_name $pin]" }
+      dict set sums $group [expr {[dict get $sums $group] + ($early + $late) / 2.0}]
+      dict incr counts $group
+    }
+    set means {}
+    foreach group {gated free} {
+      set count [dict get $counts $group]
+      lappend means [expr {$count ? [dict get $sums $group] / $count : 0.0}]
+    }
+    puts [format "gated registers of %s at %s: %d gated, mean %.1f ps, %d free, mean %.1f ps, apart %.1f ps" \
+      $clock $scene [dict get $counts gated] [lindex $means 0] [dict get $counts free] [lindex $means 1] \
+      [expr {[lindex $means 0] - [lindex $means 1]}]]
+  }
+}
