@@ -4,6 +4,7 @@ module sth_fifo #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic             flush,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -27,6 +28,10 @@ module sth_fifo #(
   logic                        full;
   logic                        accept;
   logic                        advance;
+  logic [SLOTS-1:0]            slot_load;
+  logic [SLOTS-1:0]            slot_clock;
+  logic                        head_load;
+  logic                        head_clock;
 
   assign store_full = |(filled & write_slot);
   assign store_empty = ~|(filled & read_slot);
@@ -44,26 +49,51 @@ module sth_fifo #(
     end
   end
 
-  // storage
-  always_ff @(posedge clk) begin
+  // storage, one gated clock a slot
+  // the slots have no reset, since a slot is read only while its filled flag is set and the read select is one-hot
+  for (genvar i = 0; i < SLOTS; i++) begin : gen_slot
+    logic [WIDTH-1:0] data;
+
+    assign slot_load[i] = accept & write_slot[i];
+
+    sth_icg u_slot_gate (
+      .clk(clk),
+      .enable(slot_load[i]),
+      .test_enable(test_enable),
+      .gated_clk(slot_clock[i])
+    );
+
+    always_ff @(posedge slot_clock[i]) begin
+      data <= push_data;
+    end
+
+    assign store[i] = data;
+  end
+
+  // head register
+  assign head_load = ~rst_n | (advance & ~flush);
+
+  sth_icg u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_enable),
+    .gated_clk(head_clock)
+  );
+
+  always_ff @(posedge head_clock) begin
     if (!rst_n) begin
-      store <= '0;
+      head <= '0;
     end else begin
-      for (int i = 0; i < SLOTS; i++) begin
-        if (accept && write_slot[i]) begin
-          store[i] <= push_data;
-        end
-      end
+      head <= read_data;
     end
   end
 
-  // pointers and head
+  // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
       write_slot <= SLOTS'(1);
       read_slot <= SLOTS'(1);
-      head <= '0;
       head_valid <= 1'b0;
     end else if (flush) begin
       filled <= '0;
@@ -77,7 +107,6 @@ module sth_fifo #(
       end
       if (advance) begin
         read_slot <= {read_slot[SLOTS-2:0], read_slot[SLOTS-1]};
-        head <= read_data;
       end
       head_valid <= advance | (head_valid & ~pop);
     end

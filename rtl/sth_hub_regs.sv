@@ -4,6 +4,7 @@ module sth_hub_regs (
   input  logic             strm_live,
   input  logic             clk_strm,
   input  logic             strm_rst_n,
+  input  logic             test_enable,
   input  logic             apb_psel,
   input  logic             apb_pwrite,
   input  logic [11:0]      apb_paddr,
@@ -86,6 +87,13 @@ module sth_hub_regs (
   logic [31:0]   bus_prdata;
   logic          bus_pready;
   logic          bus_pslverr;
+  logic          request_load;
+  logic          request_clock;
+  logic          read_done;
+  logic          tile_done;
+  logic          respond_clear;
+  logic          prdata_load;
+  logic          prdata_clock;
 
   // address decode
   assign window = request_addr[11:8];
@@ -182,25 +190,16 @@ module sth_hub_regs (
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       state <= ST_IDLE;
-      request_write <= 1'b0;
-      request_addr <= '0;
-      request_data <= '0;
-      request_live <= 1'b0;
       refused <= 1'b0;
       tile_psel <= '0;
       tile_penable <= 1'b0;
       clear_request <= 1'b0;
-      prdata_q <= '0;
       pready_q <= 1'b0;
       pslverr_q <= 1'b0;
     end else begin
       case (state)
         ST_IDLE: begin
           if (apb_psel) begin
-            request_write <= apb_pwrite;
-            request_addr <= apb_paddr;
-            request_data <= apb_pwdata;
-            request_live <= strm_live;
             state <= ST_DECODE;
           end
         end
@@ -225,9 +224,6 @@ module sth_hub_regs (
           end else if (request_write & sel_clear & request_data[0]) begin
             state <= ST_CLEAR_START;
           end else begin
-            if (!request_write) begin
-              prdata_q <= read_data;
-            end
             pready_q <= 1'b1;
             state <= ST_RESPOND;
           end
@@ -273,7 +269,6 @@ module sth_hub_regs (
           if (bus_pready) begin
             tile_psel <= '0;
             tile_penable <= 1'b0;
-            prdata_q <= bus_prdata;
             pslverr_q <= bus_pslverr;
             pready_q <= 1'b1;
             state <= ST_RESPOND;
@@ -281,12 +276,62 @@ module sth_hub_regs (
         end
 
         default: begin
-          prdata_q <= '0;
           pready_q <= 1'b0;
           pslverr_q <= 1'b0;
           state <= ST_IDLE;
         end
       endcase
+    end
+  end
+
+  // captured request, loaded as an access starts
+  assign request_load = ~apb_rst_n | ((state == ST_IDLE) & apb_psel);
+
+  sth_icg u_request_gate (
+    .clk(clk_apb),
+    .enable(request_load),
+    .test_enable(test_enable),
+    .gated_clk(request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    if (!apb_rst_n) begin
+      request_write <= 1'b0;
+      request_addr <= '0;
+      request_data <= '0;
+      request_live <= 1'b0;
+    end else begin
+      request_write <= apb_pwrite;
+      request_addr <= apb_paddr;
+      request_data <= apb_pwdata;
+      request_live <= strm_live;
+    end
+  end
+
+  // read data
+  // the response state and the unused state codes clear the read data, so that a refused read that follows
+  // a read of ID returns zero
+  assign read_done = (state == ST_EXECUTE) & ~refused & ~request_write;
+  assign tile_done = (state == ST_TILE_ACCESS) & bus_pready;
+  assign respond_clear = state >= ST_RESPOND;
+  assign prdata_load = ~apb_rst_n | read_done | tile_done | respond_clear;
+
+  sth_icg u_prdata_gate (
+    .clk(clk_apb),
+    .enable(prdata_load),
+    .test_enable(test_enable),
+    .gated_clk(prdata_clock)
+  );
+
+  always_ff @(posedge prdata_clock) begin
+    if (!apb_rst_n) begin
+      prdata_q <= '0;
+    end else if (read_done) begin
+      prdata_q <= read_data;
+    end else if (tile_done) begin
+      prdata_q <= bus_prdata;
+    end else begin
+      prdata_q <= '0;
     end
   end
 

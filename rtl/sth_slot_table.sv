@@ -3,6 +3,7 @@ module sth_slot_table (
   input  logic              apb_rst_n,
   input  logic              clk_strm,
   input  logic              strm_rst_n,
+  input  logic              test_enable,
   input  logic              write_flag,
   input  logic [2:0]        write_width,
   input  logic [4:0]        write_offset,
@@ -39,6 +40,10 @@ module sth_slot_table (
   logic            apply_done;
   logic [7:0]      ack_q;
   logic            arm;
+  logic [7:0]      slot_load;
+  logic [7:0]      slot_clock;
+  logic            copy_load;
+  logic            copy_clock;
 
   // offset bits below the field width, which must be zero
   function automatic logic [4:0] width_mask(input logic [2:0] width);
@@ -54,27 +59,49 @@ module sth_slot_table (
     return mask;
   endfunction
 
-  // table registers
+  // table mode, left ungated because a gate would load the clock more than this one flop does
   always_ff @(posedge clk_apb) begin
     if (!apb_rst_n) begin
       mode <= 1'b0;
-      slot_enable <= '0;
-      slot_width <= '0;
-      slot_offset <= '0;
-      slot_group <= '0;
-    end else begin
-      if (mode_write) begin
-        mode <= write_flag;
-      end
-      for (int j = 0; j < 8; j++) begin
-        if (slot_write[j]) begin
-          slot_enable[j] <= write_flag;
-          slot_width[j] <= write_width;
-          slot_offset[j] <= write_offset;
-          slot_group[j] <= write_group;
-        end
+    end else if (mode_write) begin
+      mode <= write_flag;
+    end
+  end
+
+  // table entries, one gated clock an entry
+  for (genvar j = 0; j < 8; j++) begin : gen_entry
+    logic       entry_enable;
+    logic [2:0] entry_width;
+    logic [4:0] entry_offset;
+    logic [1:0] entry_group;
+
+    assign slot_load[j] = ~apb_rst_n | slot_write[j];
+
+    sth_icg u_slot_gate (
+      .clk(clk_apb),
+      .enable(slot_load[j]),
+      .test_enable(test_enable),
+      .gated_clk(slot_clock[j])
+    );
+
+    always_ff @(posedge slot_clock[j]) begin
+      if (!apb_rst_n) begin
+        entry_enable <= 1'b0;
+        entry_width <= '0;
+        entry_offset <= '0;
+        entry_group <= '0;
+      end else begin
+        entry_enable <= write_flag;
+        entry_width <= write_width;
+        entry_offset <= write_offset;
+        entry_group <= write_group;
       end
     end
+
+    assign slot_enable[j] = entry_enable;
+    assign slot_width[j] = entry_width;
+    assign slot_offset[j] = entry_offset;
+    assign slot_group[j] = entry_group;
   end
 
   always_comb begin
@@ -146,25 +173,14 @@ module sth_slot_table (
 
   assign arm = request_seen & ~cfg_update & ~apply_done;
 
-  // the apb table is held still while the request is up
   always_ff @(posedge clk_strm) begin
     if (!strm_rst_n) begin
       ack_q <= '0;
-      cfg_mode <= 1'b0;
-      cfg_enable <= '0;
-      cfg_width <= '0;
-      cfg_offset <= '0;
-      cfg_group <= '0;
       cfg_update <= 1'b0;
       apply_done <= 1'b0;
     end else begin
       ack_q <= tile_ack;
       if (arm) begin
-        cfg_mode <= mode;
-        cfg_enable <= slot_enable;
-        cfg_width <= slot_width;
-        cfg_offset <= slot_offset;
-        cfg_group <= slot_group;
         cfg_update <= 1'b1;
       end else if (cfg_update & (&ack_q)) begin
         cfg_update <= 1'b0;
@@ -172,6 +188,33 @@ module sth_slot_table (
       end else if (apply_done & ~request_seen) begin
         apply_done <= 1'b0;
       end
+    end
+  end
+
+  // stream-domain copy, loaded when armed
+  // the apb table is held still while the request is up
+  assign copy_load = ~strm_rst_n | arm;
+
+  sth_icg u_copy_gate (
+    .clk(clk_strm),
+    .enable(copy_load),
+    .test_enable(test_enable),
+    .gated_clk(copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
+    if (!strm_rst_n) begin
+      cfg_mode <= 1'b0;
+      cfg_enable <= '0;
+      cfg_width <= '0;
+      cfg_offset <= '0;
+      cfg_group <= '0;
+    end else begin
+      cfg_mode <= mode;
+      cfg_enable <= slot_enable;
+      cfg_width <= slot_width;
+      cfg_offset <= slot_offset;
+      cfg_group <= slot_group;
     end
   end
 

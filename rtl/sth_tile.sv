@@ -193,6 +193,7 @@ module sth_tile #(
   sth_fifo #(.WIDTH(64), .DEPTH(FIFO_DEPTH)) u_stimulus_fifo (
     .clk(strm_root),
     .rst_n(strm_reset_n),
+    .test_enable(scan_en),
     .flush(apply),
     .push(vector_push),
     .push_data(vector[63:0]),
@@ -206,6 +207,7 @@ module sth_tile #(
   sth_fifo #(.WIDTH(32), .DEPTH(FIFO_DEPTH)) u_expected_fifo (
     .clk(strm_root),
     .rst_n(strm_reset_n),
+    .test_enable(scan_en),
     .flush(apply),
     .push(vector_push),
     .push_data(vector[95:64]),
@@ -219,6 +221,7 @@ module sth_tile #(
   sth_fifo #(.WIDTH(32), .DEPTH(FIFO_DEPTH)) u_mask_fifo (
     .clk(strm_root),
     .rst_n(strm_reset_n),
+    .test_enable(scan_en),
     .flush(apply),
     .push(vector_push),
     .push_data(vector[127:96]),
@@ -232,6 +235,7 @@ module sth_tile #(
   sth_fifo #(.WIDTH(32), .DEPTH(FIFO_DEPTH)) u_response_fifo (
     .clk(strm_root),
     .rst_n(strm_reset_n),
+    .test_enable(scan_en),
     .flush(apply),
     .push(respond),
     .push_data(response),
@@ -325,6 +329,7 @@ module sth_tile #(
   sth_tile_regs u_regs (
     .clk_apb(apb_root),
     .rst_apb_n(apb_reset_n),
+    .test_enable(scan_en),
     .apb_psel(apb_psel),
     .apb_penable(apb_penable),
     .apb_pwrite(apb_pwrite),

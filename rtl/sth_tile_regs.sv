@@ -1,6 +1,7 @@
 module sth_tile_regs (
   input  logic         clk_apb,
   input  logic         rst_apb_n,
+  input  logic         test_enable,
   input  logic         apb_psel,
   input  logic         apb_penable,
   input  logic         apb_pwrite,
@@ -47,6 +48,17 @@ module sth_tile_regs (
   logic        stream_up;
   logic [9:0]  status_seen;
   logic [31:0] fail_seen;
+
+  // gated clocks
+  logic       write_accept;
+  logic       pattern_load;
+  logic       capture_load;
+  logic [7:0] mask_load;
+  logic       pattern_clock;
+  logic       capture_clock;
+  logic [7:0] mask_clock;
+  logic       copy_load;
+  logic       copy_clock;
 
   // clear handshake
   logic        clear_wait;
@@ -104,9 +116,6 @@ module sth_tile_regs (
   // the response is decided at the edge that ends the setup phase
   always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
-      pattern_setting <= 16'd16;
-      capture_setting <= 8'd4;
-      mask_setting <= '0;
       read_data <= '0;
       ready <= 1'b0;
       error <= 1'b0;
@@ -128,15 +137,6 @@ module sth_tile_regs (
         end else begin
           ready <= 1'b1;
           read_data <= apb_pwrite ? 32'd0 : read_value;
-          if (apb_pwrite && hit_pattern) begin
-            pattern_setting <= apb_pwdata[15:0];
-          end
-          if (apb_pwrite && hit_capture) begin
-            capture_setting <= apb_pwdata[7:0];
-          end
-          if (apb_pwrite && hit_mask) begin
-            mask_setting[mask_index] <= apb_pwdata;
-          end
         end
       end
       if (clear_wait) begin
@@ -154,6 +154,64 @@ module sth_tile_regs (
         end
       end
     end
+  end
+
+  // settings, one gated clock a word, loaded at the edge that ends the setup phase
+  assign write_accept = setup & ~clear_wait & ~refuse & apb_pwrite;
+  assign pattern_load = ~rst_apb_n | (write_accept & hit_pattern);
+  assign capture_load = ~rst_apb_n | (write_accept & hit_capture);
+
+  sth_icg u_pattern_gate (
+    .clk(clk_apb),
+    .enable(pattern_load),
+    .test_enable(test_enable),
+    .gated_clk(pattern_clock)
+  );
+
+  always_ff @(posedge pattern_clock) begin
+    if (!rst_apb_n) begin
+      pattern_setting <= 16'd16;
+    end else begin
+      pattern_setting <= apb_pwdata[15:0];
+    end
+  end
+
+  sth_icg u_capture_gate (
+    .clk(clk_apb),
+    .enable(capture_load),
+    .test_enable(test_enable),
+    .gated_clk(capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    if (!rst_apb_n) begin
+      capture_setting <= 8'd4;
+    end else begin
+      capture_setting <= apb_pwdata[7:0];
+    end
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : gen_mask
+    logic [31:0] setting;
+
+    assign mask_load[k] = ~rst_apb_n | (write_accept & hit_mask & (mask_index == 3'(k)));
+
+    sth_icg u_mask_gate (
+      .clk(clk_apb),
+      .enable(mask_load[k]),
+      .test_enable(test_enable),
+      .gated_clk(mask_clock[k])
+    );
+
+    always_ff @(posedge mask_clock[k]) begin
+      if (!rst_apb_n) begin
+        setting <= '0;
+      end else begin
+        setting <= apb_pwdata;
+      end
+    end
+
+    assign mask_setting[k] = setting;
   end
 
   // read OR bus: nothing driven unless selected
@@ -209,12 +267,21 @@ module sth_tile_regs (
   );
 
   // working copies, loaded at an accepted APPLY header
-  always_ff @(posedge clk_strm) begin
+  assign copy_load = ~rst_strm_n | apply;
+
+  sth_icg u_copy_gate (
+    .clk(clk_strm),
+    .enable(copy_load),
+    .test_enable(test_enable),
+    .gated_clk(copy_clock)
+  );
+
+  always_ff @(posedge copy_clock) begin
     if (!rst_strm_n) begin
       pattern <= 16'd16;
       capture <= 8'd4;
       chain_mask <= '0;
-    end else if (apply) begin
+    end else begin
       pattern <= pattern_setting;
       capture <= capture_setting;
       chain_mask <= mask_setting;
