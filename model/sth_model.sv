@@ -927,4 +927,79 @@ package sth_model;
 
   endclass
 
+  // the spine in test mode: the phase counter, and each stream register of the path clocked by its level's
+  // phase (the top on test_ph0, tile j on test_ph((j + 1) mod 4)), with the synchronizers bypassed
+  class test_spine;
+    bit q0;
+    bit q1;
+    int phase [$];
+    stream_word_t stage [$];
+    bit known [$];
+
+    function new();
+      add_unit(0, 2);
+      for (int j = 0; j < TILES; j++) begin
+        if (j == TILES / 2)
+          add_unit(0, 1);
+        add_unit((j + 1) % 4, 4);
+      end
+      add_unit(0, 2);
+      restart();
+    endfunction
+
+    function void add_unit(int unit_phase, int registers);
+      repeat (registers) begin
+        phase.push_back(unit_phase);
+        stage.push_back('0);
+        known.push_back(0);
+      end
+    endfunction
+
+    // after a clk_test edge in stream reset the counter is known, the registers are not
+    function void restart();
+      q0 = 0;
+      q1 = 0;
+      foreach (known[i])
+        known[i] = 0;
+    endfunction
+
+    function logic [3:0] phases();
+      return {~q1, ~q0, q1, q0};
+    endfunction
+
+    // one rising clk_test edge, with the reset and the input word as they stood before it; a register whose
+    // phase rises there takes its input, or zero in reset
+    function void clock(bit reset, stream_word_t word);
+      logic [3:0] earlier;
+      logic [3:0] rose;
+      bit next_q0;
+      earlier = phases();
+      next_q0 = !reset && !q1;
+      q1 = !reset && q0;
+      q0 = next_q0;
+      rose = phases() & ~earlier;
+      for (int i = stage.size() - 1; i >= 0; i--)
+        if (rose[phase[i]]) begin
+          if (reset) begin
+            stage[i] = '0;
+            known[i] = 1;
+          end else if (i == 0) begin
+            stage[i] = word;
+            known[i] = 1;
+          end else begin
+            stage[i] = stage[i - 1];
+            known[i] = known[i - 1];
+          end
+        end
+    endfunction
+
+    function bit output_known();
+      return known[known.size() - 1];
+    endfunction
+
+    function stream_word_t output_word();
+      return stage[stage.size() - 1];
+    endfunction
+  endclass
+
 endpackage

@@ -36,6 +36,7 @@ module sth_hub_tb;
   int apb_edges = 0;
   bit bench_running = 0;
   bit stream_checks = 1;
+  bit stream_driver = 1;
   longint edge_count = 0;
 
   // ports
@@ -280,6 +281,7 @@ module sth_hub_tb;
   int gap_adjust;
   bit gap_free;
   int mask_percent;
+  int idle_percent;
 
   function automatic slot_table_t disabled_table();
     slot_table_t value;
@@ -347,6 +349,7 @@ module sth_hub_tb;
     gap_adjust = 0;
     gap_free = 0;
     mask_percent = 0;
+    idle_percent = 0;
     next_tag = 1;
     log_shifts = 0;
     rise_flag = '0;
@@ -367,6 +370,17 @@ module sth_hub_tb;
         rise_flag[n] = 1'b1;
       end
   end
+
+  // in shift mode the top's registers, strm_out among them, change only where test_ph0 rises
+  real last_ph0_rise = -1.0;
+  bit phase_watch = 0;
+
+  always @(posedge test_ph0_out)
+    last_ph0_rise = $realtime;
+
+  always @(strm_out_data or strm_out_valid or strm_out_sop)
+    if (phase_watch && $realtime != last_ph0_rise)
+      fail($sformatf("strm_out changed %0.3f ns after test_ph0_out rose", $realtime - last_ph0_rise));
 
   // outputs are judged once the reset has acted at the first edges
   always @(negedge clk_strm)
@@ -391,7 +405,8 @@ module sth_hub_tb;
         shift_grid = edge_count + 2;
         grid_known = 1;
       end
-      drive_next(edge_count + 1, last_reset_edge == edge_count + 1);
+      if (stream_driver)
+        drive_next(edge_count + 1, last_reset_edge == edge_count + 1);
     end
 
   function automatic bit on_grid(longint at);
@@ -1140,6 +1155,8 @@ module sth_hub_tb;
     if (!gap_free)
       while (push_count < gap_until)
         push_idle();
+    if (idle_percent != 0 && source.below(100) < idle_percent)
+      push_idle(1 + source.below(3));
     push_word(0, data);
   endfunction
 
@@ -1601,10 +1618,13 @@ module sth_hub_tb;
     end
     $display("FIGURE unicast_cycles_per_shift %0.3f", worst);
 
-    // two DRAIN vectors more than there are responses pass their E bits on
+    // two DRAIN vectors more than there are responses pass their E bits on, with idle cycles between payload
+    // words, so that some E parts hold an odd number of them
+    idle_percent = 10;
     send_scan_unicast(32 * 20);
     send_drain(32 * 10);
     final_status(32'h0);
+    idle_percent = 0;
     for (int n = 0; n < TILES; n++)
       check_tile_status(n);
 
@@ -1841,6 +1861,19 @@ module sth_hub_tb;
     final_status(expected);
     for (int n = 0; n < TILES; n++)
       expect_tile_status(n, 32'h0000_080A, 32'h0000_3F0F);
+
+    // an APPLY packet inside a capture window of 60 shift periods ends the window, and scan enable rises
+    setup = broadcast_setup(16, 60);
+    apply_setup(setup);
+    setup = broadcast_setup(16, 4);
+    write_setup(setup);
+    request_apply(0);
+    send_scan_broadcast(16);
+    push_idle(40);
+    send_apply_packet();
+    wait_apply_done();
+    send_scan_broadcast(32);
+    final_status(expected);
   endtask
 
   task automatic run_strmreset();
@@ -2196,9 +2229,16 @@ module sth_hub_tb;
     int edges;
     real last_rise;
     logic previous;
+    test_spine spine;
+    stream_word_t word;
+    stream_word_t seen;
+    logic [1:0] entry_states [4] = '{2'b10, 2'b11, 2'b01, 2'b00};
+    int pulses;
+    int compared;
     edges = 0;
     last_rise = -1.0;
     previous = test_ph0_out;
+    phase_watch = 1;
     for (int cycle = 0; cycle < 400; cycle++) begin
       @(negedge clk_test);
       test_si = source.next32();
@@ -2223,6 +2263,70 @@ module sth_hub_tb;
     end
     if (edges < 90)
       fail($sformatf("test_ph0_out rose %0d times in 400 clk_test cycles", edges));
+    phase_watch = 0;
+
+    // both domains reset in func mode, so that framing is idle whatever the scan shift left in it
+    stream_reset_fall();
+    test_mode = 1'b0;
+    test_scan_en = 1'b0;
+    apb_reset_pulse(3);
+    wait_cycles(20);
+    stream_reset_rise();
+    wait_cycles(20);
+
+    // Test mode with scan enable low, so that a netlist with scan passes the stream as the RTL does. The
+    // latency shows the phases only up to a rotation of the tiles' phases, so the stream reset also falls at
+    // each counter state, where it clears the registers of the phases that rise there.
+    stream_driver = 0;
+    strm_in_valid = 1'b0;
+    strm_in_sop = 1'b0;
+    strm_in_data = '0;
+    @(negedge clk_test);
+    test_mode = 1'b1;
+    repeat (8)
+      @(negedge clk_test);
+    spine = new();
+    rst_strm_n = 1'b0;
+    @(posedge clk_test);
+    spine.restart();
+    @(negedge clk_test);
+    rst_strm_n = 1'b1;
+    phase_watch = 1;
+    pulses = 0;
+    compared = 0;
+    for (int cycle = 0; cycle < 720; cycle++) begin
+      @(posedge clk_test);
+      spine.clock(!rst_strm_n, {strm_in_valid, strm_in_sop, strm_in_data});
+      @(negedge clk_test);
+      if (test_ph0_out !== spine.q0)
+        fail($sformatf("test_ph0_out %b in test mode, expected %b", test_ph0_out, spine.q0));
+      seen = {strm_out_valid, strm_out_sop, strm_out_data};
+      if (spine.output_known()) begin
+        compared++;
+        if (seen !== spine.output_word())
+          fail($sformatf("strm_out %b %b %h in test mode, expected %b %b %h", seen.valid, seen.sop, seen.data,
+                         spine.output_word().valid, spine.output_word().sop, spine.output_word().data));
+      end
+
+      // one-edge resets from each counter state in turn, then one over six edges
+      rst_strm_n = 1'b1;
+      if (pulses < 4 && cycle >= 160 + 60 * pulses && {spine.q0, spine.q1} == entry_states[pulses]) begin
+        rst_strm_n = 1'b0;
+        pulses++;
+      end
+      if (cycle >= 440 && cycle < 446)
+        rst_strm_n = 1'b0;
+
+      word.valid = source.below(2);
+      word.sop = word.valid ? 1'b0 : source.below(2);
+      word.data = source.next32();
+      strm_in_valid = word.valid;
+      strm_in_sop = word.sop;
+      strm_in_data = word.data;
+    end
+    phase_watch = 0;
+    if (pulses < 4 || compared < 400)
+      fail($sformatf("test mode: %0d resets at counter states and %0d words compared", pulses, compared));
   endtask
 
   // watchdog
