@@ -32,6 +32,28 @@ foreach port {clk_strm clk_shift clk_apb} {
   set_dont_touch [clock_mux $port]
 }
 set_wire_rc -clock -layer M5
+
+# clock gates sized for their banks
+# A gate of the smallest size needs a buffer behind it for a bank of 32 or 64 flops, and that stage makes every
+# branch of the tree deeper once the builder balances them. Each port budget counts from the mean arrival, so the
+# depth costs the port paths its derate twice. Each gate therefore takes the size that drives its bank alone.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set sinks [expr {$net eq "NULL" ? 0 : [llength [$net getITerms]] - 1}]
+  if {$sinks > 40} {
+    set size x8DC
+  } elseif {$sinks > 20} {
+    set size x5
+  } elseif {$sinks > 8} {
+    set size x3
+  } else {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ICG${size}_ASAP7_75t_R]
+}
+detailed_placement
+
 insert_buffer -net [get_nets clk_scan] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name clk_scan_port -net_name clk_scan_port
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
   -max_skew 30

@@ -27,7 +27,11 @@ proc score {pin} {
 }
 
 proc worst_checks {} {
-  expr {min([worst_slack -min], [worst_slack -max -scene SS_func], [worst_slack -max -scene FF_func])}
+  set worst 1e6
+  foreach scene $::scenes {
+    set worst [expr {min($worst, [worst_slack -min -scene $scene])}]
+  }
+  expr {min($worst, [worst_slack -max -scene SS_func], [worst_slack -max -scene FF_func])}
 }
 
 proc worst_path_cells {pin} {

@@ -1,8 +1,14 @@
 set db build/tile/floorplan.odb
 source flow/sth_tile/setup.tcl
 
-# a buffer at every port that switches; scan_en and test_mode are buffered with the repairs below
+# a buffer at every port that switches
+# scan_en and test_mode are held by case analysis, which buffer_ports skips, so each gets its buffer here. The
+# repairs alone left test_mode's clock muxes and bypasses 48 ps over the slew limit at sign-off, and the clock
+# gates' test enables straight on scan_en.
 buffer_ports -inputs -outputs
+foreach port {scan_en test_mode} {
+  insert_buffer -net [get_nets $port] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name ${port}_port -net_name ${port}_port
+}
 
 # first placement, by which the chains are ordered
 global_placement -timing_driven -density 0.60

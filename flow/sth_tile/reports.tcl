@@ -74,7 +74,7 @@ proc gated_sinks {net} {
         if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend names {*}[gated_sinks [$out getNet]] }
       }
     } else {
-      lappend names [$inst getName]
+      lappend names [string map {\\ {}} [$inst getName]]
     }
   }
   return $names

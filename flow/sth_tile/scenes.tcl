@@ -20,25 +20,28 @@ foreach file [dict get $libraries FF] {
 set_dont_use $barred
 
 # scenes before any constraints, so that mean arrivals are taken at both corners
-set modes {func shift}
-foreach mode $modes {
-  set_mode $mode
+# Each scene is a mode of its own, as in sign-off, which reads the constraints once for each corner. Port budgets
+# then count from each corner's own mean arrival; with both corners in one mode they counted from one register
+# for both, and the port paths' hold at the fast corner looked 14 ps better than sign-off found it.
+set scenes {}
+foreach mode {func shift} {
   foreach scene_corner {SS FF} {
-    define_scene ${scene_corner}_$mode -mode $mode -liberty [dict get $libraries $scene_corner]
+    set scene ${scene_corner}_$mode
+    set_mode $scene
+    define_scene $scene -mode $scene -liberty [dict get $libraries $scene_corner]
+    lappend scenes $scene
   }
 }
-
-set scenes {SS_func FF_func SS_shift FF_shift}
 
 # Port budgets count from the trees' mean arrival, taken when the constraints are read, so they are read again
 # whenever the wires are estimated or extracted anew.
 proc read_constraints {} {
   set ::clock_tree_built 1
-  foreach mode $::modes {
-    read_sdc -mode $mode constraints/sth_tile.$mode.sdc
+  foreach scene $::scenes {
+    read_sdc -mode $scene constraints/sth_tile.[lindex [split $scene _] 1].sdc
   }
-  foreach mode [lreverse $::modes] {
-    set_mode $mode
+  foreach scene [lreverse $::scenes] {
+    set_mode $scene
     set_propagated_clock [all_clocks]
   }
 }
