@@ -31,8 +31,8 @@ EDGE_TOLERANCE_UM = 2.5
 TILE_TOP_LAYER = "M6"
 HUB_TOP_LAYER = "M7"
 # outlines frozen at RTL freeze, width and height
-TILE_OUTLINE_UM = (123.12, 62.64)
-HUB_OUTLINE_UM = (519.106, 141.43)
+TILE_OUTLINE_UM = (112.32, 57.24)
+HUB_OUTLINE_UM = (476.23, 130.36)
 OUTLINE_TOLERANCE_UM = 0.001
 NORTH_ROW = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]
 SOUTH_ROW = ["u_tile7", "u_tile6", "u_tile5", "u_tile4"]

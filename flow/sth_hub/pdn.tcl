@@ -16,9 +16,10 @@ add_pdn_stripe -grid hub -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2
 # The chain port buffers' bands, between the tiles' outer edges and the core's, take a thin M8 pair each, which the
 # M9 straps feed where they cross it. A wide strap within about 1 um of a band leaves no room for its pair, so the
 # wide straps stop 3 um short of the south band and 8 um short of the north one.
-add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0 -number_of_straps 13 \
-  -extend_to_boundary
 set core_height [expr {[[$block getCoreArea] dy] / double($unit)}]
+set wide_straps [expr {int(floor(($core_height - 0.76 - 8.0 - 5.0) / 10.0)) + 1}]
+add_pdn_stripe -grid hub -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0 -number_of_straps $wide_straps \
+  -extend_to_boundary
 foreach offset [list 0.05 [expr {$core_height - 0.76}]] {
   add_pdn_stripe -grid hub -layer M8 -width 0.3 -spacing 0.1 -offset $offset -pitch 20.0 -number_of_straps 1 \
     -extend_to_boundary

@@ -24,6 +24,17 @@ set column [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $column
 set station [lmap entry [lsort -integer -index 0 $station] { lindex $entry 2 }]
 set stream_clock [[[lindex $station 0] findITerm CLK] getNet]
 
+# a flop behind a clock gate counts with the gate's own clock
+proc clock_root {cell} {
+  set net [[$cell findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [[[$iterm getInst] findITerm CLK] getNet]
+    }
+  }
+  return $net
+}
+
 # In shift mode test_ph0 reaches the stream and the apb registers through trees of their own, whose cells share
 # no time, so each link between the two trees needs hold cells. Each chain therefore takes its apb registers
 # first and then its stream registers, each from its own quarter of the column. The divider's flops take their
@@ -34,7 +45,7 @@ set divider {}
 foreach cell $column {
   if {[string match u_shift_div.* [$cell getName]]} {
     lappend divider $cell
-  } elseif {[[$cell findITerm CLK] getNet] eq $stream_clock} {
+  } elseif {[clock_root $cell] eq $stream_clock} {
     lappend stream $cell
   } else {
     lappend apb $cell
@@ -43,7 +54,7 @@ foreach cell $column {
 set first [lsearch -exact $column [lindex $divider 0]]
 set before 0
 foreach cell [lrange $column 0 $first] {
-  if {[[$cell findITerm CLK] getNet] eq $stream_clock && ![string match u_shift_div.* [$cell getName]]} { incr before }
+  if {[clock_root $cell] eq $stream_clock && ![string match u_shift_div.* [$cell getName]]} { incr before }
 }
 set stream [linsert $stream $before {*}$divider]
 set total [expr {[llength $apb] + [llength $stream] + [llength $station]}]
@@ -68,8 +79,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   lappend cells {*}$stream_cells
 
-  # Each chain ends on a stream register, and never on a synchronizer's first stage, which would then feed the
-  # lockup as well as its second stage.
+  # Each chain ends on a stream register that no gate clocks, and never on a synchronizer's first stage, which
+  # would then feed the lockup as well as its second stage.
   set last [expr {[llength $cells] - 1}]
   while {$last > 0 && ([string match *stage1* [[lindex $cells $last] getName]] ||
                        [string match u_shift_div.* [[lindex $cells $last] getName]] ||
