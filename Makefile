@@ -96,16 +96,17 @@ $(TILE)/final.gds: $(TILE)/final.def flow/sth_tile/gds.py
 	klayout -zz -r flow/sth_tile/gds.py -rd def_file=$(TILE)/final.def -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) \
 	  > $(TILE)/gds.log 2>&1 || { tail -n 30 $(TILE)/gds.log; exit 1; }
 
-# tile: abstract and timing views for the hub, one corner a session, from the final database
+# tile: abstract and timing views for the hub, one corner and mode a session, from the final database
 views: $(TILE)/views/sth_tile.lef $(TILE)/views/sth_tile_TT.lib $(TILE)/views/sth_tile_FF.lib
 
 $(TILE)/views/sth_tile.lef: $(TILE)/views/sth_tile_SS.lib
 
-$(TILE)/views/sth_tile_%.lib: $(TILE)/final.gds flow/sth_tile/views.tcl flow/sth_tile/routed.tcl $(TILE_FLOW) \
-  constraints/sth_tile.func.sdc
+$(TILE)/views/sth_tile_%.lib: $(TILE)/final.gds flow/sth_tile/views.tcl flow/sth_tile/routed.tcl $(TILE_FLOW) $(TILE_SDC)
 	@mkdir -p $(@D)
-	CORNER=$* $(LAYOUT) -log $(TILE)/views/views_$*.log flow/sth_tile/views.tcl > /dev/null || \
-	  { tail -n 30 $(TILE)/views/views_$*.log; exit 1; }
+	for mode in func shift; do \
+	  CORNER=$* VIEW_MODE=$$mode $(LAYOUT) -log $(TILE)/views/views_$*_$$mode.log flow/sth_tile/views.tcl > /dev/null || \
+	    { tail -n 30 $(TILE)/views/views_$*_$$mode.log; exit 1; }; \
+	done
 
 # tile: the placed netlist against the RTL, scan held off and its outputs left out
 EQ := $(TILE_SCRATCH)/equivalence
@@ -168,10 +169,12 @@ handoff: views hub-views gds hub-gds
 	done
 	cp $(BUILD)/dft-final/hub_channels.txt $(HANDOFF)/sth_hub
 	@ls $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
+	$(MAKE) --no-print-directory handoff-views handoff-views-bad-input
 
 # every level from its sources to GDS and its whole sign-off, then the project's own checks on the final netlists
-signoff: handoff signoff-tile signoff-hub flat-timing flat-timing-bad-input
+signoff: handoff signoff-tile signoff-hub flat-timing flat-timing-bad-input shift-windows shift-windows-bad-input
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS)
+	$(MAKE) --no-print-directory integration-figures integration-bad-input
 
 # continuous integration: each step is judged on its own, and a summary line closes the run
 CI := $(BUILD)/ci

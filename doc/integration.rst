@@ -9,15 +9,73 @@ debugging.
 Placement at the chip top
 -------------------------
 
-The hub is a strip of 519.1 x 141.4 um (frozen at RTL freeze). The stream and APB pins lie on its
-west edge, which faces the die edge where the test port is, one retiming
-stage away. The north edge carries the chain pins of clusters 0 to 3 and the
-south edge those of clusters 4 to 7, each group directly outside its tile, so
-each cluster's 256 heads and 256 tails should be placed against that stretch
-of edge. Pin order along each stretch is chain order, head c beside tail c,
-with ``clusN_shift_clk``, ``clusN_scan_en`` and ``clusN_capture`` at its
-centre. Each chain pin has a buffer of the hub 1 to 2 um inside the edge
-(BUFx2, and BUFx4 for ``clusN_shift_clk``), whose load is budgeted at 20 fF.
+The hub is a strip of 519.106 x 141.43 um in run 024. Its west edge faces the
+die edge where the test port is, one retiming stage away, and carries the
+stream, APB, clock, reset and test pins. The north edge carries the chain pins
+of clusters 0 to 3 and the south edge those of clusters 7 to 4 from west to
+east, each group straight outside its tile, so each cluster should be placed
+against its own stretch of edge. Along each stretch head c and tail c stand
+side by side in chain order, chain 0 at the west end, with
+``clusN_scan_en``, ``clusN_shift_clk`` and ``clusN_capture`` at its centre.
+Each chain pin has a buffer of the hub 1 to 2 um inside the edge (BUFx2, and
+BUFx4 for ``clusN_shift_clk``).
+
+The hub uses every layer up to M9, with signals on M1 to M7 and its grid on
+M8 and M9, so no wire of the chip can cross it. Positions below are
+taken from the abstract of run 024 (build/hub/views/sth_hub.lef), in um from
+the die's south-west corner along the edge. ``make integration-figures``
+writes them again to build/integration/pins.tsv from a new layout.
+
+.. list-table:: West edge, all on M4, from south to north
+   :header-rows: 1
+
+   * - Pins
+     - Position (um)
+   * - ``test_ph0_out``
+     - 4.0
+   * - ``test_so[3:0]``, ``test_si[3:0]``
+     - 8.9 to 23.7, 28.6 to 43.4
+   * - ``test_scan_en``, ``test_mode``, ``clk_test``, ``rst_strm_n``
+     - 48.4, 53.3, 58.2, 63.1
+   * - ``strm_out_valid``, ``strm_out_sop``, ``strm_out_data``
+     - 65.2 to 70.3
+   * - ``clk_strm``
+     - 70.7
+   * - ``strm_in_valid``, ``strm_in_sop``, ``strm_in_data``
+     - 71.1 to 76.3
+   * - ``clk_apb``, ``rst_apb_n``
+     - 78.3, 79.0
+   * - ``apb_psel`` to ``apb_pslverr``
+     - 79.7 to 137.4
+
+.. list-table:: North and south edges: heads and controls on M5, tails on M3
+   :header-rows: 1
+
+   * - North edge
+     - South edge
+     - Chain pins (um)
+     - Controls (um)
+   * - cluster 0
+     - cluster 7
+     - 14.75 to 132.63
+     - 73.2 to 74.4
+   * - cluster 1
+     - cluster 6
+     - 141.90 to 259.78
+     - 200.4 to 201.6
+   * - cluster 2
+     - cluster 5
+     - 269.05 to 386.94
+     - 327.5 to 328.7
+   * - cluster 3
+     - cluster 4
+     - 396.20 to 514.09
+     - 454.7 to 455.9
+
+VDD and VSS reach the abstract's edges as straps: vertical on M9 and
+horizontal on M8, 1.6 um wide, each net every 10 um with the two nets 5 um
+apart, and a 0.3 um M8 pair along each chain buffer band. The chip feeds
+them only through the bumps over the hub (see Power).
 
 Clocks
 ------
@@ -49,23 +107,279 @@ Clocks
    * - ``test_ph0_out``
      - 100 MHz
      - shift
-     - the phase that shifts ``test_si`` and ``test_so``
+     - test_ph0, against which the tester times ``test_si`` and ``test_so``
+
+The hub's clock trees are built and balanced inside it, so the chip sees
+each clock pin as one sink with the insertion delay below. Each figure is the
+arrival midway between early and late, with the 5% derates, on the hand-off
+netlist and parasitics of run 024. The port budgets count from the mean over
+the top's registers, so the chip should clock the registers that meet the
+hub's ports at that depth. The divider's three flops take clk_strm ahead of
+the tree and are left out. The Liberty views also carry the minimum and
+maximum clock tree paths of ``clk_strm`` and ``clk_apb`` for the chip's
+timer. ``make integration-figures`` runs the same measurement on a new build,
+one corner and mode a session in OpenROAD's ``sta``
+(build/integration/insertion.tsv).
+
+.. list-table:: Insertion delay in ps, mean (least to most)
+   :header-rows: 1
+
+   * - Pin
+     - Sinks
+     - SS
+     - TT
+     - FF
+   * - ``clk_strm``
+     - 376 registers of the top
+     - 613.9 (595.7 to 629.3)
+     - 431.2 (419.5 to 441.3)
+     - 328.0 (319.6 to 336.1)
+   * - ``clk_apb``
+     - 241 registers of the top
+     - 665.5 (662.5 to 673.0)
+     - 461.3 (458.2 to 469.3)
+     - 346.5 (342.8 to 354.8)
+   * - ``clk_strm``
+     - the eight ``clusN_shift_clk`` pins
+     - 769.4 (767.8 to 770.5)
+     - 550.7 (549.4 to 551.4)
+     - 429.1 (428.0 to 429.7)
+   * - ``clk_test``
+     - 617 registers of the top on test_ph0 (shift mode)
+     - 858.1 (820.7 to 895.6)
+     - 590.8 (567.9 to 616.2)
+     - 440.0 (424.8 to 459.0)
+   * - ``clk_test``
+     - the ``test_ph0_out`` pin
+     - 319.1
+     - 212.0
+     - 152.8
+
+Port budgets
+------------
+
+Each budget is the delay outside the hub that its constraints allow, from the
+reference clock edge to an input pin, or from an output pin to the capturing
+edge. The chip's paths to these pins, with its clock skew to the reference,
+must fit inside them. No hold time is asked of the outside (the minimum
+outside delay is 0). The hub was timed with a BUFx2 driving every data input
+and a BUFx4 every clock input, and with 20 fF on each cluster output and
+10 fF on every other output.
+
+.. list-table:: Func mode
+   :header-rows: 1
+
+   * - Ports
+     - Reference
+     - Outside the hub
+   * - ``strm_in_*``, ``strm_out_*``
+     - ``clk_strm`` at the top's registers (mean)
+     - 650 ps of 1.0 ns
+   * - ``clusN_head``, ``clusN_scan_en``, ``clusN_capture``, ``clusN_tail``
+     - ``clusN_shift_clk`` at the hub's pin
+     - 1.8 ns of 4.0 ns
+   * - ``apb_*``
+     - ``clk_apb`` at the top's registers (mean)
+     - 4.5 ns of 10 ns
+   * - ``rst_strm_n``, ``rst_apb_n``
+     - asynchronous
+     - none, each is synchronized inside the hub
+   * - ``test_mode``, ``test_scan_en``
+     - static
+     - none, changed only as given under Mode changes
+
+In shift mode ``clk_strm`` and ``clk_apb`` are held low. The stream, APB and
+cluster data ports then take 5.0 ns outside against test_ph0, and
+``test_si`` and ``test_so`` are timed as given under Test modes.
+
+Power
+-----
+
+The hub's grid on M8 and M9 is fed from bumps straight above it, VDD and VSS
+alternating along both axes. The chip must place its bumps over the hub as
+below, with each pad landing on the M9 straps of its own net, or the drop
+figures do not hold. Positions are from the floorplan of run 024
+(build/hub/bumps.tsv), from the die's south-west corner.
+
+.. list-table:: Bump array over the hub
+   :header-rows: 1
+
+   * - Bumps
+     - Pitch
+     - First bump
+     - Pad
+   * - 33 in 11 columns and 3 rows, 17 VDD and 16 VSS
+     - 50 um
+     - VDD at 9.553, 20.715 um
+     - 16 um, fed at four points 4 um apart on each M9 strap of its net under
+       it
+
+The static drop limit is 3% of the supply at 1.25 times the workload power,
+which is 2.4% at the workload power, shared as 0.6% inside a tile and 1.8% in
+the top's grid. The drop is measured from ideal sources at the bumps, so the
+package, the bumps and their own resistance lie outside it and are the
+chip's to budget. Power is taken at TT, from activity without cell delays,
+and the hub counts each tile at the power of the tile's own sign-off in the
+same workload.
+
+.. list-table:: Power and static drop by workload (tile run 023, hub run 024)
+   :header-rows: 1
+
+   * - Workload
+     - Hub
+     - Eight tiles
+     - Top
+     - Drop, top's grid
+     - Drop, in a tile
+   * - broadcast compare, random data (func)
+     - 88.4 mW
+     - 84.5 mW
+     - 3.9 mW
+     - 1.74% (12.2 mV)
+     - 0.21% (1.47 mV)
+   * - shift, random scan data on every chain
+     - 28.3 mW
+     - 27.0 mW
+     - 1.3 mW
+     - 0.56% (3.9 mV)
+     - 0.06% (0.41 mV)
+
+Broadcast compare thus takes 1.95% of the 2.4% from bump to cell. The shift
+workload ran with clk_strm and clk_apb running, which the chip stops in shift
+mode, so its figure is an upper bound. Both figures will move with the layout
+(``make signoff-tile`` and ``make signoff-hub`` give them again).
+
+Shift current by phase
+~~~~~~~~~~~~~~~~~~~~~~
+
+The top shifts on test_ph0 and tile j on test_ph((j + 1) mod 4), so two
+tiles share each phase and the shift current of the eight tiles is spread
+over the four edges of a shift period. The table gives the power in each
+2.5 ns window of one 10 ns shift period (run 026). Each window is centred on
+the rising clk_test edge that raises one phase, and since the activity has
+no cell delays, it holds every transition of that edge. The period starts at
+the test_ph0 rise at 558.75 ns, in the middle of the workload's scan shift.
+
+The sign-off's power takes a window of the workload (``power.from_ns`` and
+``power.to_ns``), but at the hub each tile counts at a fixed power. The top's
+power is therefore that of the hub's run less the tiles' fixed part, and the
+tile's is from the tile's own run, in which it stands as T0 on test_ph1.
+Every tile is taken at T0's power at the same distance from its own phase
+edge, so each window holds two tiles at their own edge. ``make
+shift-windows`` repeats the measurement (build/shift-windows).
+
+.. list-table:: Shift power by phase window, run 026
+   :header-rows: 1
+
+   * - Window
+     - Top
+     - One tile (T0)
+     - Hub
+   * - test_ph0
+     - 3.40 mW
+     - 0.03 mW
+     - 31.65 mW
+   * - test_ph1
+     - 0.78 mW
+     - 12.13 mW
+     - 29.03 mW
+   * - test_ph2
+     - 1.01 mW
+     - 0.01 mW
+     - 29.26 mW
+   * - test_ph3
+     - 0.75 mW
+     - 1.96 mW
+     - 29.01 mW
+
+The peak is the test_ph0 window at 31.65 mW, 6.4% above the period's mean
+of 29.74 mW, where the top's own registers shift. With all eight tiles on
+one phase the peak window would take 97.8 mW. A tile's power two windows
+after its own edge is that of its lockup latches, which open as its phase
+falls. The figures come
+from one period of random scan data, with clk_strm and clk_apb running as
+in the shift workload.
 
 Resets
 ------
 
 ``rst_strm_n`` and ``rst_apb_n`` are asynchronous and active low, and each is
-synchronized inside the hub. They may be asserted independently, with the
-outcomes given in doc/plan.rst (Resets). ``rst_strm_n`` also resets the test
-phase generator, so the tester should hold it low for at least four clk_test
-cycles before a scan load.
+synchronized inside the hub in every domain that uses it. They may be
+asserted independently, with the outcomes given in doc/plan.rst (Resets).
+Assertion acts at once, but every register behind the synchronizers has a
+synchronous reset, so the clocks must run while the resets are low. The
+testbench holds both low for 40 ns (four clk_apb cycles) with clk_strm and
+clk_apb running, and the chip should hold them at least as long.
+
+Either reset may be released first. After ``rst_apb_n`` rises, an APB access
+waits with ``apb_pready`` low until the synchronizer releases. After
+``rst_strm_n`` rises, stream words in the first two clk_strm cycles are
+ignored, and an access to a stream-domain register whose setup phase is the
+first clk_apb cycle after the release ends with PSLVERR. Software then writes
+the slot table and the tile settings and applies them.
+
+Mode changes
+------------
+
+The clock muxes of both levels are plain AND-OR gates, so ``test_mode`` and
+``test_scan_en`` are changed only while both resets are low and the clocks
+that the muxes choose between are stopped. In shift mode the clusters see no
+shift pulse: ``clusN_shift_clk``, ``clusN_scan_en`` and ``clusN_capture``
+stay low.
+
+To enter shift mode:
+
+1. Read the results that are still wanted, because the scan load overwrites
+   every register.
+2. Stop ``clk_strm`` and ``clk_apb`` low, and assert ``rst_strm_n`` and
+   ``rst_apb_n``.
+3. Set ``test_mode`` and ``test_scan_en`` to 1.
+4. Start ``clk_test`` at 400 MHz and keep ``rst_strm_n`` low for at least four
+   clk_test cycles. The phase generator takes its reset at clk_test edges,
+   since its synchronizer is bypassed in shift mode.
+5. Release both resets. The first rising clk_test edge after ``rst_strm_n``
+   rises raises test_ph0 and ``test_ph0_out``, and test_ph1 to test_ph3
+   follow at the next three edges. A release close to a clk_test edge can
+   start the phases one edge later, so the tester takes the first shift from
+   ``test_ph0_out``.
+
+To leave shift mode:
+
+1. Stop ``clk_test`` low after the last ``test_so`` strobe.
+2. Assert both resets, and set ``test_scan_en`` and ``test_mode`` to 0.
+3. Start ``clk_strm`` and ``clk_apb`` and release the resets as above. Both
+   resets are needed, since the scan load leaves data in the APB settings as
+   well as in the stream domain, and the slot table must then be written and
+   applied again.
 
 Test modes
 ----------
 
 ``test_mode`` and ``test_scan_en`` are static: both 0 in func mode and both 1
-in shift mode. The four scan channels run from ``test_si[p]`` to
-``test_so[p]``.
+in shift mode. The four scan channels run from ``test_si[p]`` through the
+tiles T0 to T7 and then the top's own chain to ``test_so[p]``.
+
+``test_ph0_out`` rises once a shift. T0 takes ``test_si`` on its own phase,
+one clk_test period after ``test_ph0_out`` rises, and the top's lockup latches
+pass ``test_so`` on when ``test_ph0_out`` falls. The tester therefore times
+the two ports as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Tester's edge
+     - Outside the hub
+   * - ``test_si``
+     - launched at the rising clk_test edge one period (2.5 ns) after
+       ``test_ph0_out`` rises
+     - at the pin within 5.0 ns, and held until the same edge of the next
+       shift
+   * - ``test_so``
+     - strobed at the falling edge of ``test_ph0_out``, for the bit passed on
+       at the falling edge before it
+     - valid at the pin from the rising edge of ``test_ph0_out`` in between,
+       5.0 ns before the strobe
 
 Views
 -----
@@ -103,3 +417,53 @@ clock muxes, which a view cannot show, so shift-mode timing across the tile
 boundary rests on the flat timing of both netlists (``make flat-timing``,
 run 025 in runs/). The flow that builds these views, and their state, are
 described in the README and runs/.
+
+Chain descriptions
+------------------
+
+``make handoff`` traces three descriptions from the final netlists
+(dft/chains.py): tile_chains.txt for the tile's eight chains, hub_chains.txt
+for the top's four, and hub_channels.txt for the four scan channels of the
+hub from ``test_si[p]`` to ``test_so[p]``, which is the one a tester program
+is generated from. Each is a tab-separated table after a header of ``#``
+lines, which names the netlists it was traced from and repeats the meaning of
+every column. A row is one scan element, in shift order. The order of the
+top's and the tiles' chains along a channel is taken from the rows, never
+assumed, because it belongs to the build the file came from.
+
+.. list-table:: Columns of hub_channels.txt
+   :header-rows: 1
+
+   * - Column
+     - Meaning
+   * - ``channel``
+     - p, for ``test_si[p]`` to ``test_so[p]``
+   * - ``bit``
+     - the shift stage that holds the bit, 0 next to ``test_si``; ``-`` for a
+       lockup latch that only holds its chain's last bit through its phase's
+       high half
+   * - ``instance``
+     - the cell, tile cells under their tile instance (``u_tile3/...``), or
+       ``test_so[p]`` in the end row
+   * - ``master``
+     - the kit cell, or ``port``
+   * - ``kind``
+     - ``flop``, ``lockup`` or ``end``
+   * - ``phase``
+     - the test phase that clocks the element (0 in the end row, the
+       tester's)
+   * - ``inversion``
+     - 1 when the segment from the previous row's output, through buffers,
+       inverters, tile pins and the cell itself, inverts
+   * - ``parity``
+     - the inversion from ``test_si[p]`` to this row's output
+
+The end row's ``bit`` is the channel's length in shifts, L (12,524, 12,524,
+12,515 and 12,507 in run 024), and its ``parity`` that of the whole channel.
+A lockup of phase 3 that feeds a flop of phase 0 holds a bit of its own and
+has a bit number. To leave value v at the output of the row with bit b, the
+tester sends v, inverted when that row's parity is 1, as shift L - 1 - b of
+the load, counting from 0. A bit sent at ``test_si[p]`` leaves at
+``test_so[p]`` L shifts later, inverted when the end row's parity is 1. The
+two chain files have the same form per chain, with ``position`` in place of
+``bit`` and no phase column.

@@ -6,7 +6,7 @@ HUB_TILE_VIEWS := $(TILE)/views/sth_tile.lef $(TILE)/views/sth_tile_SS.lib
 
 # the hub is synthesized with each tile as a cell of its timing view, so the tile's own RTL stays out;
 # the clock and reset wrappers that both levels use stay in
-HUB_WRAPPERS := rtl/sth_clk_mux.sv rtl/sth_rst_sync.sv rtl/sth_sync.sv
+HUB_WRAPPERS := rtl/sth_clk_mux.sv rtl/sth_rst_sync.sv rtl/sth_sync.sv rtl/sth_icg.sv
 HUB_SYNTH_RTL := $(filter-out $(filter-out $(HUB_WRAPPERS),$(TILE_RTL)),$(HUB_RTL))
 
 HUB_SCENES := flow/sth_hub/scenes.tcl flow/sth_hub/reports.tcl $(TILE)/views/sth_tile_TT.lib $(TILE)/views/sth_tile_FF.lib
@@ -76,16 +76,18 @@ $(HUB)/final.gds: $(HUB)/final.def $(TILE)/final.gds $(TILE)/views/sth_tile.lef 
 	  -rd tile_lef=$(TILE)/views/sth_tile.lef -rd tile_gds=$(TILE)/final.gds > $(HUB)/gds.log 2>&1 || \
 	  { tail -n 30 $(HUB)/gds.log; exit 1; }
 
-# hub: abstract and timing views, one corner a session, from an SDC without drivers
+# hub: abstract and timing views, one corner and mode a session, from SDCs without drivers
 hub-views: $(HUB)/views/sth_hub.lef $(HUB)/views/sth_hub_TT.lib $(HUB)/views/sth_hub_FF.lib
 
 $(HUB)/views/sth_hub.lef: $(HUB)/views/sth_hub_SS.lib
 
 $(HUB)/views/sth_hub_%.lib: $(HUB)/final.gds flow/sth_hub/views.tcl flow/sth_hub/routed.tcl $(HUB_FLOW) $(HUB_SCENES) \
-  constraints/sth_hub.func.sdc
+  $(HUB_SDC)
 	@mkdir -p $(@D)
-	CORNER=$* $(LAYOUT) -log $(HUB)/views/views_$*.log flow/sth_hub/views.tcl > /dev/null || \
-	  { tail -n 30 $(HUB)/views/views_$*.log; exit 1; }
+	for mode in func shift; do \
+	  CORNER=$* VIEW_MODE=$$mode $(LAYOUT) -log $(HUB)/views/views_$*_$$mode.log flow/sth_hub/views.tcl > /dev/null || \
+	    { tail -n 30 $(HUB)/views/views_$*_$$mode.log; exit 1; }; \
+	done
 
 # the placed and the routed hub, drawn by the open layout viewer
 hub-pictures: $(HUB)/img/sth_hub_placed.png $(HUB)/img/sth_hub_routed.png $(HUB)/img/sth_hub_small.png

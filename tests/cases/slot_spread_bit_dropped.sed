@@ -1,0 +1,1 @@
+s/insert_spread\[b\] = insert_spread\[b\] | (width_select\[n\] & insert_bits\[b % (1 << n)\]);/insert_spread[b] = insert_spread[b] | (width_select[n] \& insert_bits[b % (1 << n)] \& !(b == 5 \&\& n == 0));/
