@@ -463,19 +463,23 @@ Testbench runs
        ``FIGURE cycles_per_shift``
    * - ``test=unicast``
      - k = 4 for every tile, responses in the out stream against the model,
-       drain, final status; prints ``FIGURE unicast_cycles_per_shift``
+       drain with idle cycles inside its vectors, final status; a packet of
+       opcode 0 with a payload that no tile takes; prints
+       ``FIGURE unicast_cycles_per_shift``
    * - ``test=unequal``
-     - unicast with unequal widths, checked shift by shift at every cluster
-       and at the status slot
+     - unicast with unequal widths at two sets of offsets, checked shift by
+       shift at every cluster and at the status slot
    * - ``test=capgap``
      - back-to-back patterns at the least capture gap with no error, then one
-       cycle short, which sets the gap cause
+       cycle short, which sets the gap cause, then sixteen cycles short, so
+       that vectors wait in the stimulus FIFO through the patterns after it
    * - ``test=lastfail``
      - a miscompare only in the last shift of the last pattern at T7, seen in
        the final status with pending clear
    * - ``test=apply``
      - a table apply while packets are in flight, with fields swapped between
-       a north and a south tile; every cluster checked
+       a north and a south tile; every cluster checked; an APPLY packet inside
+       a capture window, which ends the window
    * - ``test=strmreset``
      - stream reset in mid-traffic; cluster controls low during reset; an
        access and a packet in the first cycles after it ends
@@ -488,4 +492,6 @@ Testbench runs
      - register map, reset values, refusals and the read OR bus
    * - ``test=shift``
      - shift mode with 400 MHz clk_test and random ``test_si``; cluster
-       clocks low and controls idle; ``test_ph0_out`` at 100 MHz
+       clocks low and controls idle; ``test_ph0_out`` at 100 MHz; the stream
+       in test mode with scan enable low, each level on its own phase, with a
+       stream reset from each phase state

@@ -169,7 +169,11 @@ payload word for the tile must come at least C + 1 cycles later, so that at
 least C cycles between them carry no payload word (idle cycles, headers, CRC
 and status words may stand there). A payload word that comes sooner sets the
 tile's gap error cause. The tile still takes that word. With unequal widths,
-the tester allows for each tile's own pattern ends.
+the tester allows for each tile's own pattern ends. An APPLY header that the
+tile loads ends a capture window still open and the gap after it, so that from
+12 stream cycles after the header enters S0 ``clus_scan_en`` is high (low if
+the new entry disables the tile), and the payload words after the header set
+no gap error cause for the patterns before it.
 
 Table apply
 ~~~~~~~~~~~

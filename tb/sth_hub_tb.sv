@@ -1253,12 +1253,12 @@ module sth_hub_tb;
   endfunction
 
   // the last response must reach the response FIFO before the first DRAIN vector asks for it
-  function automatic void send_drain(int length);
+  function automatic void send_drain(int length, logic [3:0] opcode = OP_DRAIN);
     logic [31:0] words [$];
     logic [31:0] data;
     while (push_count - last_scan_word < 24)
       push_idle();
-    words.push_back(header_word(OP_DRAIN, length));
+    words.push_back(header_word(opcode, length));
     push_word(1, words[0]);
     for (int w = 0; w < length; w++) begin
       data = source.next32();
@@ -1620,8 +1620,10 @@ module sth_hub_tb;
 
     // two DRAIN vectors more than there are responses pass their E bits on, with idle cycles between payload
     // words, so that some E parts hold an odd number of them
+    // a packet of opcode 0 ahead of the drain carries a payload, which no tile may take as a DRAIN
     idle_percent = 10;
     send_scan_unicast(32 * 20);
+    send_drain(32 * 2, 4'h0);
     send_drain(32 * 10);
     final_status(32'h0);
     idle_percent = 0;
@@ -1652,6 +1654,7 @@ module sth_hub_tb;
     setup_t setup;
     int widths [TILES] = '{4, 3, 2, 1, 0, 0, 0, 0};
     int offsets [TILES] = '{0, 16, 24, 28, 30, 31, 0, 0};
+    int low_offsets [TILES] = '{16, 8, 0, 6, 4, 5, 0, 0};
     int lengths [TILES] = '{24, 12, 6, 4, 3, 2, 16, 16};
     int windows [TILES] = '{4, 5, 6, 4, 4, 7, 4, 4};
     logic [31:0] expected;
@@ -1706,6 +1709,26 @@ module sth_hub_tb;
     final_status(expected);
     for (int n = 0; n < TILES; n++)
       expect_tile_status(n, 32'h0000_0602, 32'h0000_3F06);
+
+    // the first widths again at other offsets, the two k = 1 fields inside the low byte
+    setup = broadcast_setup(16, 4);
+    setup.unicast = 1;
+    for (int j = 0; j < TILES; j++) begin
+      setup.slot[j].enable = j < 6;
+      setup.slot[j].width_code = widths[j];
+      setup.slot[j].offset = low_offsets[j];
+      setup.slot[j].group = j % 4;
+      setup.pattern_length[j] = lengths[j];
+      setup.capture_window[j] = windows[j];
+    end
+    apply_setup(setup);
+    for (int n = 0; n < TILES; n++)
+      reference.tile[n].chaotic = 0;
+    send_scan_unicast(256);
+    send_drain(1024);
+    final_status(expected);
+    for (int n = 0; n < TILES; n++)
+      expect_tile_status(n, 32'h0000_0602, 32'h0000_3F06);
   endtask
 
   task automatic run_capgap();
@@ -1730,7 +1753,14 @@ module sth_hub_tb;
     gap_adjust = -1;
     send_scan_broadcast(16);
     wait_quiet();
+
+    // sixteen cycles short: the next vectors queue behind the capture, and a few stay in the stimulus FIFO's
+    // storage through every pattern after it, so that each of its slots holds a waiting vector once
+    gap_adjust = -16;
+    send_scan_broadcast(8);
     gap_adjust = 0;
+    send_scan_broadcast(32);
+    wait_quiet();
     void'(send_status());
     wait_quiet();
     for (int n = 0; n < TILES; n++)
