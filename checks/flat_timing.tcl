@@ -82,9 +82,9 @@ foreach index $tiles {
   set_false_path -setup -through [get_pins u_tile$index/scan_in*]
 }
 
-# Every scan flop's SE is driven from test_scan_en, which func holds at 0 and shift at 1 by case analysis. The
-# kit's checks on SI apply only with SE high and those on D only with SE low, by their when conditions, which the
-# timer does not apply, so the check that cannot act in a mode is set false there.
+# Every scan flop's SE is driven from test_scan_en, which func holds at 0 by case analysis and shift holds at 1 at
+# the flops' own SE pins. The kit's checks on SI apply only with SE high and those on D only with SE low, by their
+# when conditions, which the timer does not apply, so the check that cannot act in a mode is set false there.
 set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
 set_mode func
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == SI"]
@@ -97,7 +97,7 @@ set_mode func
 set_false_path -from [get_ports {strm_in_* apb_* test_si*}]
 set_false_path -to [get_ports {strm_out_* apb_* test_so*}]
 set_mode shift
-set_false_path -from [get_ports {strm_in_* apb_* test_si* clus*_tail*}]
+set_false_path -from [get_ports {strm_in_* apb_* test_si* clus*_tail* test_scan_en}]
 set_false_path -to [get_ports {strm_out_* apb_* test_so* clus*_head*}]
 
 # added constraints of func mode, as the bad-input case gives
