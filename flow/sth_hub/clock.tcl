@@ -128,8 +128,13 @@ foreach {clock mux} {clk_strm u_strm_clk_mux.u_mux clk_apb u_apb_clk_mux.u_mux} 
   set top [clock_net ${clock}_top]
   foreach iterm [$root getITerms] {
     if {[$iterm isInputSignal] && ![string match u_shift_div.* [[$iterm getInst] getName]]} {
+      # the clock gates are kept from changes, which moving their clock pin is not
+      set inst [$iterm getInst]
+      set kept [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
       $iterm disconnect
       $iterm connect $top
+      $inst setDoNotTouch $kept
     }
   }
   clock_buffer ${clock}_top $delay_cell $wait_x [microns [[[$block findInst $mux] getBBox] yMin]] $root $top
