@@ -65,14 +65,28 @@ set phase [at_mean_arrival test_ph0]
 set_output_delay {*}$phase -clock_fall -max 5000 [get_ports test_so*]
 set_output_delay {*}$phase -clock_fall -min 0 [get_ports test_so*]
 
-# functional ports meet registers of the chip and the clusters on other phases, so they take the channels' budget;
-# test_scan_en reaches only the clock gates here, and is held for the whole shift
-set inputs [get_ports {strm_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* clus*_tail* test_scan_en}]
-set outputs [get_ports {strm_out_* apb_prdata* apb_pready apb_pslverr clus*_head*}]
+# functional ports meet registers of the chip and the clusters on other phases, so they take the channels' budget
+set inputs [get_ports {strm_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set outputs [get_ports {strm_out_* apb_prdata* apb_pready apb_pslverr}]
 set_input_delay {*}$phase -max 5000 $inputs
 set_input_delay {*}$phase -min 0 $inputs
 set_output_delay {*}$phase -max 5000 $outputs
 set_output_delay {*}$phase -min 0 $outputs
+
+# each tile's cluster ports on that tile's own phase, as the tile's own shift constraints time them
+foreach tile {0 1 2 3 4 5 6 7} {
+  set tile_phase [at_mean_arrival test_ph[expr {($tile + 1) % 4}]]
+  set_input_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_tail*]
+  set_input_delay {*}$tile_phase -min 0 [get_ports clus${tile}_tail*]
+  set_output_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_head*]
+  set_output_delay {*}$tile_phase -min 0 [get_ports clus${tile}_head*]
+}
+
+# test_scan_en is raised before clk_test starts and held through the whole shift, and it reaches the top's and
+# every tile's clock gates, which stand on all four phases. It has no phase of its own, so it is bounded by one
+# phase period, as the resets are, with no hold check.
+set_max_delay -ignore_clock_latency -from [get_ports test_scan_en] 10000
+set_false_path -hold -from [get_ports test_scan_en]
 
 # The synchronizers are bypassed in test mode, so each reset is data of every register, through the tiles too.
 # It stays asynchronous to the phases and is bounded to half of one, as the ports are, with no hold check.

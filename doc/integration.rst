@@ -188,9 +188,12 @@ and a BUFx4 every clock input, and with 20 fF on each cluster output and
      - static
      - none, changed only as given under Mode changes
 
-In shift mode ``clk_strm`` and ``clk_apb`` are held low. The stream, APB and
-cluster data ports then take 5.0 ns outside against test_ph0, and
+In shift mode ``clk_strm`` and ``clk_apb`` are held low. The stream and APB
+ports then take 5.0 ns outside against test_ph0, the cluster data ports of
+tile j take 5.0 ns against that tile's phase, test_ph((j + 1) mod 4), and
 ``test_si`` and ``test_so`` are timed as given under Test modes.
+``test_scan_en`` has no phase relation in shift mode. It must be raised before
+clk_test starts and reaches every clock gate within 10 ns.
 
 Power
 -----

@@ -747,8 +747,8 @@ of that outside.
      -
      - 5.00 ns
    * - ``test_scan_en`` (shift mode)
-     - test_ph0
-     - 5.00 ns
+     - none, held through the shift
+     - 10.0 ns at most to every gate
      -
 
 Inside each tile, paths cross between clk_strm and clk_shift in both

@@ -45,9 +45,10 @@ model = [
 ]
 
 # port budgets in shift mode: test_si against test_ph1 of the first tile, test_so against the fall of test_ph0
-# at the top's lockup latches, and every other port against test_ph0
+# at the top's lockup latches, each tile's cluster ports against its own phase, and every other port against
+# test_ph0
 [[timing.port]]
-name = ["test_si*", "test_so*", "test_scan_en", "strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
+name = ["test_si*", "test_so*", "strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
@@ -98,8 +99,8 @@ reason = "handshake requests and acknowledges, and sticky status bits, each thro
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_slot_table.slot_enable", "u_slot_table.slot_width", "u_slot_table.slot_offset", "u_slot_table.slot_group",
-        "u_slot_table.mode"]
+from = ["u_slot_table.gen_entry[*].entry_enable", "u_slot_table.gen_entry[*].entry_width",
+        "u_slot_table.gen_entry[*].entry_offset", "u_slot_table.gen_entry[*].entry_group", "u_slot_table.mode"]
 reason = "the table is held still while an apply is pending, and the stream domain copies it only after the synchronized apply request"
 
 # VDD and VSS bumps alternate on a 50 um array, 10 by 3 about the die's centre, and each feeds the M9 straps of

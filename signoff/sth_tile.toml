@@ -116,7 +116,7 @@ reason = "stream status and the fail vector reach the apb domain through a two-s
 
 [[crossing]]
 scheme = "static"
-from = ["u_regs.pattern_setting", "u_regs.capture_setting", "u_regs.mask_setting"]
+from = ["u_regs.pattern_setting", "u_regs.capture_setting", "u_regs.gen_mask[*].setting"]
 to = ["u_regs.pattern", "u_regs.capture", "u_regs.chain_mask"]
 reason = "the working copies load the settings only at an APPLY header while apply is pending, and writes of the settings are refused from the APPLY write until every tile has loaded"
 
