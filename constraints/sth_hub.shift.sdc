@@ -54,10 +54,11 @@ set_load 10 [get_ports {strm_out_* apb_pr* apb_pslverr test_so* test_ph0_out}]
 source /opt/signoff/sdc.tcl
 
 # scan channels
-# Each test_si enters chain 2p of T0, which shifts on test_ph1, so the tester launches it at the clk_test edge that
-# raises test_ph1, 2.5 ns after test_ph0.
-set first_tile [at_mean_arrival test_ph1]
-set_input_delay {*}$first_tile -max 5000 [get_ports test_si*]
+# Each test_si enters chain 2p of T0, which takes it when test_ph1 rises at T0's clock pin and a tree's depth later
+# inside. The tester changes test_si within 2.5 ns after test_ph1 falls, half a phase period away from that edge,
+# so the budget counts from the fall of test_ph1 at T0's pin.
+set first_tile [list -clock test_ph1 -clock_fall -reference_pin [get_pins u_tile0/clk_scan]]
+set_input_delay {*}$first_tile -max 2500 [get_ports test_si*]
 set_input_delay {*}$first_tile -min 0 [get_ports test_si*]
 # Each test_so is driven by a lockup latch of the top, which opens at the falling edge of test_ph0, so the port
 # counts from that edge and the tester strobes it at the next one.
@@ -73,14 +74,19 @@ set_input_delay {*}$phase -min 0 $inputs
 set_output_delay {*}$phase -max 5000 $outputs
 set_output_delay {*}$phase -min 0 $outputs
 
-# each tile's cluster ports on that tile's own phase, as the tile's own shift constraints time them
+# each tile's cluster ports on that tile's own phase at its clock pin
 foreach tile {0 1 2 3 4 5 6 7} {
-  set tile_phase [at_mean_arrival test_ph[expr {($tile + 1) % 4}]]
+  set tile_phase [list -clock test_ph[expr {($tile + 1) % 4}] -reference_pin [get_pins u_tile${tile}/clk_scan]]
   set_input_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_tail*]
   set_input_delay {*}$tile_phase -min 0 [get_ports clus${tile}_tail*]
   set_output_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_head*]
   set_output_delay {*}$tile_phase -min 0 [get_ports clus${tile}_head*]
 }
+# In shift mode each tile holds its cluster's shift clock low, so no cluster register takes a head or drives a
+# tail, and the cluster ports carry nothing that this level times. Each tile's own shift constraints time its
+# side of them, against its own registers' mean arrival, which the tile's view does not show here.
+set_false_path -from [get_ports clus*_tail*]
+set_false_path -to [get_ports clus*_head*]
 
 # test_scan_en is raised before clk_test starts and held through the whole shift, and it reaches the top's and
 # every tile's clock gates, which stand on all four phases. It has no phase of its own, so it is bounded by one

@@ -190,8 +190,10 @@ and a BUFx4 every clock input, and with 20 fF on each cluster output and
 
 In shift mode ``clk_strm`` and ``clk_apb`` are held low. The stream and APB
 ports then take 5.0 ns outside against test_ph0, the cluster data ports of
-tile j take 5.0 ns against that tile's phase, test_ph((j + 1) mod 4), and
-``test_si`` and ``test_so`` are timed as given under Test modes.
+tile j take 5.0 ns against that tile's phase, test_ph((j + 1) mod 4), at
+the tile's clock pin, and ``test_si`` and ``test_so`` are timed as given
+under Test modes. The cluster's registers are stopped in shift mode, so the
+hub does not time its cluster ports there.
 ``test_scan_en`` has no phase relation in shift mode. It must be raised before
 clk_test starts and reaches every clock gate within 10 ns.
 
@@ -363,9 +365,10 @@ in shift mode. The four scan channels run from ``test_si[p]`` through the
 tiles T0 to T7 and then the top's own chain to ``test_so[p]``.
 
 ``test_ph0_out`` rises once a shift. T0 takes ``test_si`` on its own phase,
-one clk_test period after ``test_ph0_out`` rises, and the top's lockup latches
-pass ``test_so`` on when ``test_ph0_out`` falls. The tester therefore times
-the two ports as follows.
+test_ph1, which rises one clk_test period after ``test_ph0_out`` rises, and
+the top's lockup latches pass ``test_so`` on when ``test_ph0_out`` falls. The
+tester changes ``test_si`` half a phase period away from the edge that takes
+it, and times the two ports as follows.
 
 .. list-table::
    :header-rows: 1
@@ -374,9 +377,9 @@ the two ports as follows.
      - Tester's edge
      - Outside the hub
    * - ``test_si``
-     - launched at the rising clk_test edge one period (2.5 ns) after
-       ``test_ph0_out`` rises
-     - at the pin within 5.0 ns, and held until the same edge of the next
+     - launched at the rising clk_test edge that lowers test_ph1, three
+       periods (7.5 ns) after ``test_ph0_out`` rises
+     - at the pin within 2.5 ns, and held until the same edge of the next
        shift
    * - ``test_so``
      - strobed at the falling edge of ``test_ph0_out``, for the bit passed on

@@ -739,8 +739,8 @@ of that outside.
      - 4.50 ns
      - 4.50 ns
    * - ``test_si``
-     - test_ph1, 2.5 ns after ``test_ph0_out`` rises
-     - 5.00 ns
+     - falling edge of test_ph1 at T0's clock pin
+     - 2.50 ns
      -
    * - ``test_so``
      - falling edge of test_ph0 (``test_ph0_out``)
