@@ -60,11 +60,12 @@ source /opt/signoff/sdc.tcl
 set first_tile [list -clock test_ph1 -clock_fall -reference_pin [get_pins u_tile0/clk_scan]]
 set_input_delay {*}$first_tile -max 2500 [get_ports test_si*]
 set_input_delay {*}$first_tile -min 0 [get_ports test_si*]
-# Each test_so is driven by a lockup latch of the top, which opens at the falling edge of test_ph0, so the port
-# counts from that edge and the tester strobes it at the next one.
+# Each test_so is driven by a lockup latch of the top, which opens when test_ph0 falls, so the bit is there from
+# then until the next fall. The tester strobes it at the next rising edge, half a phase period away from the
+# change, with 2.5 ns of that half outside.
 set phase [at_mean_arrival test_ph0]
-set_output_delay {*}$phase -clock_fall -max 5000 [get_ports test_so*]
-set_output_delay {*}$phase -clock_fall -min 0 [get_ports test_so*]
+set_output_delay {*}$phase -max 2500 [get_ports test_so*]
+set_output_delay {*}$phase -min 0 [get_ports test_so*]
 
 # functional ports meet registers of the chip and the clusters on other phases, so they take the channels' budget
 set inputs [get_ports {strm_in_* apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]

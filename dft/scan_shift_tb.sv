@@ -108,15 +108,15 @@ module scan_shift_tb;
     @(negedge clk_test);
     rst_strm_n = 1'b1;
 
-    // As a tester would: test_si is launched by the clk_test edge that raises test_ph1, on which T0 takes it,
-    // and test_so is strobed after the rise of test_ph0, while the top's lockups still hold the bit that they
-    // passed at its last fall. Each is half a clk_test period after its edge, away from every clock edge.
+    // As a tester would: test_so is strobed after the rise of test_ph0, while the top's lockups still hold the bit
+    // that they passed at its last fall, and test_si is launched by the clk_test edge that lowers test_ph1, half a
+    // phase period from the rise on which T0 takes it. Each is half a clk_test period after its edge.
     for (int shift = 0; shift <= shifts; shift++) begin
       @(posedge test_ph0_out);
       #(TEST_PERIOD / 2);
       if (shift > 0)
         seen[shift - 1] = test_so;
-      @(posedge clk_test);
+      repeat (3) @(posedge clk_test);
       #(TEST_PERIOD / 2);
       if (shift < shifts) begin
         sent[shift] = $urandom;

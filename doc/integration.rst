@@ -367,8 +367,9 @@ tiles T0 to T7 and then the top's own chain to ``test_so[p]``.
 ``test_ph0_out`` rises once a shift. T0 takes ``test_si`` on its own phase,
 test_ph1, which rises one clk_test period after ``test_ph0_out`` rises, and
 the top's lockup latches pass ``test_so`` on when ``test_ph0_out`` falls. The
-tester changes ``test_si`` half a phase period away from the edge that takes
-it, and times the two ports as follows.
+tester changes ``test_si`` and strobes ``test_so`` half a phase period away
+from the edge at which the bit is taken or changes, and times the two ports as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -382,10 +383,10 @@ it, and times the two ports as follows.
      - at the pin within 2.5 ns, and held until the same edge of the next
        shift
    * - ``test_so``
-     - strobed at the falling edge of ``test_ph0_out``, for the bit passed on
-       at the falling edge before it
-     - valid at the pin from the rising edge of ``test_ph0_out`` in between,
-       5.0 ns before the strobe
+     - strobed at the rising edge of ``test_ph0_out``, for the bit passed on
+       when ``test_ph0_out`` fell before it
+     - valid at the pin 2.5 ns before the strobe, and held until the next
+       fall of ``test_ph0_out``
 
 Views
 -----

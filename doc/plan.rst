@@ -743,9 +743,9 @@ of that outside.
      - 2.50 ns
      -
    * - ``test_so``
-     - falling edge of test_ph0 (``test_ph0_out``)
+     - rising edge of test_ph0 (``test_ph0_out``)
      -
-     - 5.00 ns
+     - 2.50 ns
    * - ``test_scan_en`` (shift mode)
      - none, held through the shift
      - 10.0 ns at most to every gate

@@ -44,19 +44,20 @@ model = [
   "rtl/sth_tile.sv",
 ]
 
-# port budgets in shift mode: test_so against the fall of test_ph0 at the top's lockup latches, each tile's
-# cluster ports against its own phase, and every other port against test_ph0
+# port budgets in shift mode: each tile's cluster ports against its own phase, every other port against test_ph0
 [[timing.port]]
-name = ["test_so*", "strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
+name = ["strm_*", "apb_*", "clus*_head*", "clus*_tail*"]
 modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# test_si changes within 2.5 ns after test_ph1 falls at T0, half a phase period from the edge that takes it
+# the tester changes test_si within 2.5 ns after test_ph1 falls at T0, and strobes test_so at the rise of test_ph0,
+# each half a phase period from the edge at which the bit changes or is taken
 [[timing.port]]
-name = ["test_si*"]
+name = ["test_si*", "test_so*"]
 modes = ["shift"]
 input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
 
 # scan
 [[inserted]]
