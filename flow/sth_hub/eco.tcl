@@ -146,6 +146,49 @@ foreach name [lsort -unique $ends] {
 }
 puts "eco: $changed cells of another threshold"
 
+# The heads beside each cluster's forwarded clock leave their tile with a few ps of hold against it at the fast
+# corner, and their port buffers, kept from the repairs, are already of the slowest threshold. The forwarded
+# clock's own port buffer is tried in the other thresholds instead, which keep its layout and wires, and keeps
+# the one that leaves the cluster's ports the widest margin, so long as no scene gets worse.
+proc worst_of {pins} {
+  set worst 1e6
+  foreach scene $::scenes {
+    foreach side {max min} {
+      foreach path [find_timing_paths -scenes $scene -path_delay $side -to $pins -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+    }
+  }
+  return $worst
+}
+
+foreach tile {0 1 2 3 4 5 6 7} {
+  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_ports clus${tile}_shift_clk]] \
+    -filter "direction == output"]]
+  set ends [concat [get_ports clus${tile}_head*] [get_pins u_tile${tile}/clus_tail*]]
+  set original [get_name [get_lib_cells -of_objects $driver]]
+  if {![regexp {^(.+)_ASAP7_75t_(R|L|SL)$} $original -> kind]} continue
+  unset_dont_touch $driver
+  set before [worst_of $ends]
+  set best $original
+  set best_margin $before
+  set best_floor [floor]
+  foreach vt {R L SL} {
+    set candidate ${kind}_ASAP7_75t_$vt
+    if {$candidate eq $original} continue
+    replace_cell $driver $candidate
+    if {[worst_of $ends] > $best_margin + 0.05 && [floor] >= min($best_floor, 0)} {
+      set best $candidate
+      set best_margin [worst_of $ends]
+      set best_floor [floor]
+    }
+  }
+  replace_cell $driver $best
+  set_dont_touch $driver
+  puts [format "eco: clus%d_shift_clk buffer %s to %s, cluster ports from %.1f to %.1f ps" $tile $original $best \
+    $before $best_margin]
+}
+
 write_db $build/eco.odb
 write_def $build/eco.def
 
