@@ -82,8 +82,7 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_apb_n] 10000
 set_false_path -hold -from [get_ports {rst_strm_n rst_apb_n}]
 
 # The scan channels carry nothing while test_scan_en is 0, so nothing here samples them in step with a clock.
-# They are bounded like asynchronous ports, to one stream period, with no hold check.
-set_max_delay -ignore_clock_latency -from [get_ports test_si*] 1000
+# test_so is bounded like an asynchronous port, to one stream period, with no hold check. test_si reaches only
+# T0's scan inputs, which T0's view does not time in this mode, since its flops take D.
 set_max_delay -ignore_clock_latency -to [get_ports test_so*] 1000
-set_false_path -hold -from [get_ports test_si*]
 set_false_path -hold -to [get_ports test_so*]

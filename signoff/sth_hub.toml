@@ -91,6 +91,13 @@ reason = "asynchronous resets, each through its own two-stage synchronizer in ev
 
 [[crossing]]
 scheme = "other"
+from = ["test_si"]
+to = ["u_tile0.scan_in"]
+modes = ["func"]
+reason = "in func mode test_scan_en holds every scan flop of T0 on its D input, so the tile does not read scan_in; the port is only bounded"
+
+[[crossing]]
+scheme = "other"
 from = ["rst_strm_n", "rst_apb_n"]
 modes = ["shift"]
 reason = "the synchronizers are bypassed in shift mode, where the resets hold still while the chains shift"
