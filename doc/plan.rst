@@ -620,10 +620,11 @@ Tile. The plan estimated 24,000 cells at an average of 0.14 um2, a sixth of
 them scan flops of 0.36 um2, or about 3,400 um2, and a core of 114 x 57 um at
 52% and 2:1. The outline is computed by the floorplan script from the
 synthesized netlist, each plain flop counted at the area of its scan twin.
-Synthesis at ``FIFO_DEPTH`` 24 gives 22,528 cells and 3,789 um2 with scan
-flops, so the core is 224 rows of 2,240 sites and the die 123.12 x 62.64 um.
-Placement adds port buffers, taps and repairs, to about 24,300 cells at 55%
-of the core (run 005 in runs/).
+Synthesis at ``FIFO_DEPTH`` 24 with the clock gates gives 14,189 cells and
+3,150 um2 with scan flops, so the core is 204 rows of 2,040 sites and the die
+112.32 x 57.24 um. Placement adds port buffers, taps and repairs, to 15,812
+cells at 54.7% of the core, and the final layout holds 18,565 cells at 60%
+(run 028). Before the clock gates the tile was 123.12 x 62.64 um.
 
 The outer long edge carries the 512 chain pins in chain order, head c beside
 tail c, heads on M5 and tails on M3, at a pitch of about 0.23 um each, with
@@ -640,22 +641,25 @@ north edge. The south row holds T7 to T4 from west to east, mirrored (MX),
 outer edges 2 um inside the south edge. Between each tile's outer edge and the
 die edge lie three rows for the chain port buffers and one empty row beside
 the tile, so each chain port has a buffer of the top straight between its pin
-and the tile's pin. The spine channel between the rows is 12 um wide (12.15 um on
-the row grid) and holds the spine wiring, repeaters, the APB read bus and the
-row-turn station at its east end. Channels between tiles in a row are 4 um
+and the tile's pin. The spine channel between the rows is 11.88 um wide, the
+44 whole rows that fit in 12 um, and holds the spine wiring, repeaters, the APB
+read bus and the row-turn station at its east end. Channels between tiles in a row are 4 um
 wide and hold no cells. The west column holds ingress and egress close to the
 west pins, the CRC, slot table, status merge, registers and phase generator.
 Its width follows from the top's synthesis at 52%: the top's own logic is
-2,873 cells (449 um2 with scan flops), well below the 12,000 estimated, so the
-column is 6.3 um wide rather than the 25 um first planned. The die is
-519.1 x 141.4 um. Placement adds 4,282 port buffers, 4,120 of them in the
-edge bands, and the spine repeaters, to 10,980 cells for the top (run 024).
-With eight tiles of 24,476 placed cells the hub holds 206,788 placed cells
-against the 204,000 planned. Clock trees and hold repair take the final
-layouts to 13,339 cells in the top and 26,233 in each tile, 223,203 in all.
+2,764 cells (434 um2 with scan flops), well below the 12,000 estimated, so the
+column is 6.5 um wide rather than the 25 um first planned. The die is
+476.23 x 130.36 um. Placement adds 4,282 port buffers, 4,120 of them in the
+edge bands, and the spine repeaters, to 10,364 cells for the top. With eight
+tiles of 15,812 placed cells the hub holds 136,860 placed cells, 33% under the
+204,000 planned, because the clock gates removed the hold multiplexers and the
+storage resets of every tile (run 028). Clock trees and hold repair take the
+final layouts to about 14,700 cells in the top and 18,565 in each tile,
+163,000 in all (run 030).
 
-The spine has about 437 horizontal tracks on M4 and M6. Its densest section,
-at the west column's edge, carries about 270 signals (62%).
+The spine has 432 horizontal tracks on M4 and M6 (247 at a 0.048 um pitch and
+185 at 0.064 um). Its densest section, at the west column's edge, carries
+about 270 signals (63%).
 
 Layers: tiles route on M1 to M6 with supply pins on M6 straps. The top routes
 signals on M1 to M7 and carries its grid on M8 and M9.
@@ -768,12 +772,14 @@ the cluster captures them on the next one.
 RTL freeze
 ----------
 
-The RTL is frozen. Its last change is commit a81e927, and both levels were
-built and signed off from it (runs 023 to 025). After the freeze an RTL change
-needs a reason from a sign-off report, a review or a failing test, which its
-commit and its run record name. The outlines below are frozen with it, and
-the floorplan check (``flow/check_targets.py``) holds every placed layout to
-them.
+The RTL was frozen at commit a81e927, and both levels were built and signed
+off from it (runs 023 to 025). After the freeze an RTL change needs a reason
+from a sign-off report, a review or a failing test, which its commit and its
+run record name. The one change since is the clock gating (commit 97940bb,
+run 028), which the requirements ask for and which was reviewed before it was
+written (rows G1 to G7 of the design review). The outlines were derived again
+from the gated netlist and frozen with it, and the floorplan check
+(``flow/check_targets.py``) holds every placed layout to them.
 
 .. list-table:: Frozen outlines
    :header-rows: 1
@@ -783,14 +789,13 @@ them.
      - Core (um)
      - Utilization
    * - ``sth_tile``
-     - 123.12 x 62.64
-     - 120.96 x 60.48
-     - 54.7% of the core placed, 57.2% final
+     - 112.32 x 57.24
+     - 110.16 x 55.08
+     - 54.7% of the core placed, 60% final
    * - ``sth_hub``
-     - 519.106 x 141.43
-     - 515.1 x 139.6
-     - 58.0% of the west column placed; the top's cells and taps fill 17.9%
-       of all its rows (1,357 of 7,600 um2) in the final layout
+     - 476.23 x 130.36
+     - 472.23 x 128.52
+     - 55.7% of the west column placed
 
 Verification
 ------------
