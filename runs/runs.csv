@@ -24,3 +24,11 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 024,sth_hub,route,0.007,0.000,0.003,0,0,1357,
 024,sth_hub,final,0.007,0.000,0.003,0,0,1357,13339
 025,sth_hub,flat,0.043,0.000,0.006,,,,
+027,sth_hub,final,0.009,0.000,0.004,0,0,,
+028,sth_tile,synthesis,-0.010,-0.091,,,,2699.7,14189
+028,sth_tile,final,-0.002,-0.011,-0.001,2,0,3644,18565
+028,sth_tile,final,0.004,0.000,0.003,2,0,3644,18565
+028,sth_tile,signoff,0.002,0.000,0.002,2,0,3619.9,18565
+030,sth_hub,final,-3.854,-3385.079,-0.107,2,0,,
+030,sth_hub,final,0.005,0.000,-0.000,2,0,,14729
+030,sth_hub,signoff,0.001,0.000,0.006,2,0,1518.5,14729
