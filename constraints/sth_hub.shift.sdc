@@ -57,7 +57,14 @@ source /opt/signoff/sdc.tcl
 # Each test_si enters chain 2p of T0, which takes it when test_ph1 rises at T0's clock pin and a tree's depth later
 # inside. The tester changes test_si within 2.5 ns after test_ph1 falls, half a phase period away from that edge,
 # so the budget counts from the fall of test_ph1 at T0's pin.
-set first_tile [list -clock test_ph1 -clock_fall -reference_pin [get_pins u_tile0/clk_scan]]
+# With the tiles flat, as in the flat timing check, their own registers stand in the netlist and give the mean.
+proc tile_phase {tile phase} {
+  if {[get_property [get_cells u_tile$tile] is_hierarchical]} {
+    return [at_mean_arrival test_ph$phase]
+  }
+  list -clock test_ph$phase -reference_pin [get_pins u_tile$tile/clk_scan]
+}
+set first_tile [linsert [tile_phase 0 1] 2 -clock_fall]
 set_input_delay {*}$first_tile -max 2500 [get_ports test_si*]
 set_input_delay {*}$first_tile -min 0 [get_ports test_si*]
 # Each test_so is driven by a lockup latch of the top, which opens when test_ph0 falls, so the bit is there from
@@ -77,7 +84,7 @@ set_output_delay {*}$phase -min 0 $outputs
 
 # each tile's cluster ports on that tile's own phase at its clock pin
 foreach tile {0 1 2 3 4 5 6 7} {
-  set tile_phase [list -clock test_ph[expr {($tile + 1) % 4}] -reference_pin [get_pins u_tile${tile}/clk_scan]]
+  set tile_phase [tile_phase $tile [expr {($tile + 1) % 4}]]
   set_input_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_tail*]
   set_input_delay {*}$tile_phase -min 0 [get_ports clus${tile}_tail*]
   set_output_delay {*}$tile_phase -max 5000 [get_ports clus${tile}_head*]

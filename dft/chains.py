@@ -11,6 +11,7 @@ SCAN_FLOP = re.compile(r"^SDFH\w*_ASAP7_75t_\w+$")
 LOCKUP = re.compile(r"^DLL\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(CKINV|INV)\w*_ASAP7_75t_\w+$")
+CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_\w+$")
 CLOCK_MUX = re.compile(r"(clk|clock)_mux[._]u_mux$")
 PHASE_FLOP = re.compile(r"phase_gen\.q([01])\b")
 TILE = re.compile(r"^u_tile(\d+)$")
@@ -276,6 +277,9 @@ class Level:
             if BUFFER.match(master) or INVERTER.match(master):
                 inversion ^= bool(INVERTER.match(master))
                 net = self.pin(owner, "A")
+            elif CLOCK_GATE.match(master):
+                # a clock gate passes its clock while shifting, since its test enable is the scan enable
+                net = self.pin(owner, "CLK")
             elif CLOCK_MUX.search(owner) and master.startswith("AO22"):
                 net = self.pin(owner, "B1")
             else:
