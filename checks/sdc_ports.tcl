@@ -80,6 +80,12 @@ proc get_nets {args} { return [list net:[join $args]] }
 # The budget helper of the sign-off SDCs measures the layout; the clock alone matters here.
 proc at_mean_arrival {clock} { list -clock $clock }
 
+# a view holds each tile as a macro, never as a module
+proc get_property {object property} {
+  if {$property ne "is_hierarchical"} { error "get_property $property is not read by this check" }
+  return 0
+}
+
 # clocks
 proc create_clock {args} {
   set name [take_option -name]
