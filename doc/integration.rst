@@ -9,7 +9,7 @@ debugging.
 Placement at the chip top
 -------------------------
 
-The hub is a strip of 519.106 x 141.43 um in run 024. Its west edge faces the
+The hub is a strip of 476.23 x 130.36 um (run 031). Its west edge faces the
 die edge where the test port is, one retiming stage away, and carries the
 stream, APB, clock, reset and test pins. The north edge carries the chain pins
 of clusters 0 to 3 and the south edge those of clusters 7 to 4 from west to
@@ -22,7 +22,7 @@ BUFx4 for ``clusN_shift_clk``).
 
 The hub uses every layer up to M9, with signals on M1 to M7 and its grid on
 M8 and M9, so no wire of the chip can cross it. Positions below are
-taken from the abstract of run 024 (build/hub/views/sth_hub.lef), in um from
+taken from the abstract of run 031 (build/hub/views/sth_hub.lef), in um from
 the die's south-west corner along the edge. ``make integration-figures``
 writes them again to build/integration/pins.tsv from a new layout.
 
@@ -34,19 +34,19 @@ writes them again to build/integration/pins.tsv from a new layout.
    * - ``test_ph0_out``
      - 4.0
    * - ``test_so[3:0]``, ``test_si[3:0]``
-     - 8.9 to 23.7, 28.6 to 43.4
+     - 8.5 to 21.9, 26.4 to 39.8
    * - ``test_scan_en``, ``test_mode``, ``clk_test``, ``rst_strm_n``
-     - 48.4, 53.3, 58.2, 63.1
+     - 44.3, 48.8, 53.2, 57.8
    * - ``strm_out_valid``, ``strm_out_sop``, ``strm_out_data``
-     - 65.2 to 70.3
+     - 59.7 to 64.8
    * - ``clk_strm``
-     - 70.7
+     - 65.2
    * - ``strm_in_valid``, ``strm_in_sop``, ``strm_in_data``
-     - 71.1 to 76.3
+     - 65.6 to 70.6
    * - ``clk_apb``, ``rst_apb_n``
-     - 78.3, 79.0
+     - 72.6, 73.3
    * - ``apb_psel`` to ``apb_pslverr``
-     - 79.7 to 137.4
+     - 73.9 to 126.4
 
 .. list-table:: North and south edges: heads and controls on M5, tails on M3
    :header-rows: 1
@@ -57,20 +57,20 @@ writes them again to build/integration/pins.tsv from a new layout.
      - Controls (um)
    * - cluster 0
      - cluster 7
-     - 14.75 to 132.63
-     - 73.2 to 74.4
+     - 15.18 to 122.30
+     - 68.2 to 69.4
    * - cluster 1
      - cluster 6
-     - 141.90 to 259.78
-     - 200.4 to 201.6
+     - 131.53 to 238.65
+     - 184.6 to 185.8
    * - cluster 2
      - cluster 5
-     - 269.05 to 386.94
-     - 327.5 to 328.7
+     - 247.88 to 355.00
+     - 300.9 to 302.1
    * - cluster 3
      - cluster 4
-     - 396.20 to 514.09
-     - 454.7 to 455.9
+     - 364.24 to 471.36
+     - 417.3 to 418.5
 
 VDD and VSS reach the abstract's edges as straps: vertical on M9 and
 horizontal on M8, 1.6 um wide, each net every 10 um with the two nets 5 um
@@ -112,7 +112,7 @@ Clocks
 The hub's clock trees are built and balanced inside it, so the chip sees
 each clock pin as one sink with the insertion delay below. Each figure is the
 arrival midway between early and late, with the 5% derates, on the hand-off
-netlist and parasitics of run 024. The port budgets count from the mean over
+netlist and parasitics of run 031. The port budgets count from the mean over
 the top's registers, so the chip should clock the registers that meet the
 hub's ports at that depth. The divider's three flops take clk_strm ahead of
 the tree and are left out. The Liberty views also carry the minimum and
@@ -131,29 +131,33 @@ one corner and mode a session in OpenROAD's ``sta``
      - FF
    * - ``clk_strm``
      - 376 registers of the top
-     - 613.9 (595.7 to 629.3)
-     - 431.2 (419.5 to 441.3)
-     - 328.0 (319.6 to 336.1)
+     - 664.8 (606.7 to 813.6)
+     - 467.5 (427.9 to 569.3)
+     - 356.6 (326.5 to 432.5)
    * - ``clk_apb``
      - 241 registers of the top
-     - 665.5 (662.5 to 673.0)
-     - 461.3 (458.2 to 469.3)
-     - 346.5 (342.8 to 354.8)
+     - 713.7 (622.7 to 773.6)
+     - 494.1 (431.0 to 536.6)
+     - 370.8 (323.3 to 403.1)
    * - ``clk_strm``
      - the eight ``clusN_shift_clk`` pins
-     - 769.4 (767.8 to 770.5)
-     - 550.7 (549.4 to 551.4)
-     - 429.1 (428.0 to 429.7)
+     - 832.8 (830.2 to 835.9)
+     - 595.9 (593.6 to 598.5)
+     - 463.4 (461.4 to 465.6)
    * - ``clk_test``
      - 617 registers of the top on test_ph0 (shift mode)
-     - 858.1 (820.7 to 895.6)
-     - 590.8 (567.9 to 616.2)
-     - 440.0 (424.8 to 459.0)
+     - 908.5 (832.9 to 1039.8)
+     - 626.0 (577.2 to 718.6)
+     - 467.3 (427.1 to 538.5)
    * - ``clk_test``
      - the ``test_ph0_out`` pin
-     - 319.1
-     - 212.0
-     - 152.8
+     - 318.5
+     - 211.2
+     - 152.0
+
+The latest registers of the top on clk_strm and clk_apb are those behind its
+clock gates (the table copy, the table entries and the APB request and read
+data), whose trees start at their gate.
 
 Port budgets
 ------------
@@ -203,7 +207,7 @@ Power
 The hub's grid on M8 and M9 is fed from bumps straight above it, VDD and VSS
 alternating along both axes. The chip must place its bumps over the hub as
 below, with each pad landing on the M9 straps of its own net, or the drop
-figures do not hold. Positions are from the floorplan of run 024
+figures do not hold. Positions are from the floorplan of run 031
 (build/hub/bumps.tsv), from the die's south-west corner.
 
 .. list-table:: Bump array over the hub
@@ -213,9 +217,9 @@ figures do not hold. Positions are from the floorplan of run 024
      - Pitch
      - First bump
      - Pad
-   * - 33 in 11 columns and 3 rows, 17 VDD and 16 VSS
+   * - 30 in 10 columns and 3 rows, 15 VDD and 15 VSS
      - 50 um
-     - VDD at 9.553, 20.715 um
+     - VDD at 13.115, 15.180 um
      - 16 um, fed at four points 4 um apart on each M9 strap of its net under
        it
 
@@ -260,7 +264,7 @@ Shift current by phase
 The top shifts on test_ph0 and tile j on test_ph((j + 1) mod 4), so two
 tiles share each phase and the shift current of the eight tiles is spread
 over the four edges of a shift period. The table gives the power in each
-2.5 ns window of one 10 ns shift period (run 026). Each window is centred on
+2.5 ns window of one 10 ns shift period (run 031). Each window is centred on
 the rising clk_test edge that raises one phase, and since the activity has
 no cell delays, it holds every transition of that edge. The period starts at
 the test_ph0 rise at 558.75 ns, in the middle of the workload's scan shift.
@@ -273,7 +277,7 @@ Every tile is taken at T0's power at the same distance from its own phase
 edge, so each window holds two tiles at their own edge. ``make
 shift-windows`` repeats the measurement (build/shift-windows).
 
-.. list-table:: Shift power by phase window, run 026
+.. list-table:: Shift power by phase window, run 031
    :header-rows: 1
 
    * - Window
@@ -281,25 +285,26 @@ shift-windows`` repeats the measurement (build/shift-windows).
      - One tile (T0)
      - Hub
    * - test_ph0
-     - 3.40 mW
-     - 0.03 mW
-     - 31.65 mW
+     - 3.20 mW
+     - 0.04 mW
+     - 29.85 mW
    * - test_ph1
-     - 0.78 mW
-     - 12.13 mW
-     - 29.03 mW
+     - 0.51 mW
+     - 10.94 mW
+     - 27.16 mW
    * - test_ph2
-     - 1.01 mW
-     - 0.01 mW
-     - 29.26 mW
+     - 0.89 mW
+     - 0.02 mW
+     - 27.54 mW
    * - test_ph3
-     - 0.75 mW
-     - 1.96 mW
-     - 29.01 mW
+     - 0.51 mW
+     - 2.32 mW
+     - 27.16 mW
 
-The peak is the test_ph0 window at 31.65 mW, 6.4% above the period's mean
-of 29.74 mW, where the top's own registers shift. With all eight tiles on
-one phase the peak window would take 97.8 mW. A tile's power two windows
+The peak is the test_ph0 window at 29.85 mW, 6.9% above the period's mean
+of 27.92 mW, where the top's own registers shift. With all eight tiles on
+one phase the peak window would take 88.0 mW. Run 026 measured the layouts
+before the clock gates, with a peak of 31.65 mW. A tile's power two windows
 after its own edge is that of its lockup latches, which open as its phase
 falls. The figures come
 from one period of random scan data, with clk_strm and clk_apb running as
@@ -418,12 +423,15 @@ Views
 
 ``make handoff`` builds them and collects them, named by level, in
 build/handoff/sth_tile and build/handoff/sth_hub, with the scan channel
-description of the hub. The Liberty views hold the arcs of func mode alone.
-In shift mode the tiles' registers take their test phase through the tile's
-clock muxes, which a view cannot show, so shift-mode timing across the tile
-boundary rests on the flat timing of both netlists (``make flat-timing``,
-run 025 in runs/). The flow that builds these views, and their state, are
-described in the README and runs/.
+description of the hub. Each Liberty view is written in two sessions a
+corner, one a mode, and holds the func arcs and, merged into them, the arcs
+of the test clock (the tile's ``clk_scan``, the hub's ``clk_test``), so the
+chip's timer sees the scan ports of both modes. ``test_ph0_out`` has no arc,
+since the timer writes none for a clock made inside the hub: the chip declares
+it as a generated clock of ``clk_test``, divided by four. ``make
+handoff-views`` reads every view back against the final netlist and the
+constraints of both modes (run 031). The flow that builds these views, and
+their state, are described in the README and runs/.
 
 Chain descriptions
 ------------------
@@ -466,7 +474,7 @@ assumed, because it belongs to the build the file came from.
      - the inversion from ``test_si[p]`` to this row's output
 
 The end row's ``bit`` is the channel's length in shifts, L (12,524, 12,524,
-12,515 and 12,507 in run 024), and its ``parity`` that of the whole channel.
+12,515 and 12,507 in run 031), and its ``parity`` that of the whole channel.
 A lockup of phase 3 that feeds a flop of phase 0 holds a bit of its own and
 has a bit number. To leave value v at the output of the row with bit b, the
 tester sends v, inverted when that row's parity is 1, as shift L - 1 - b of
