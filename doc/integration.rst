@@ -231,7 +231,7 @@ chip's to budget. Power is taken at TT, from activity without cell delays,
 and the hub counts each tile at the power of the tile's own sign-off in the
 same workload.
 
-.. list-table:: Power and static drop by workload (tile run 023, hub run 024)
+.. list-table:: Power and static drop by workload (run 031)
    :header-rows: 1
 
    * - Workload
@@ -241,19 +241,19 @@ same workload.
      - Drop, top's grid
      - Drop, in a tile
    * - broadcast compare, random data (func)
-     - 88.4 mW
-     - 84.5 mW
-     - 3.9 mW
-     - 1.74% (12.2 mV)
-     - 0.21% (1.47 mV)
+     - 41.5 mW
+     - 37.4 mW
+     - 4.1 mW
+     - 0.86% (6.0 mV)
+     - 0.18% (1.26 mV)
    * - shift, random scan data on every chain
-     - 28.3 mW
-     - 27.0 mW
-     - 1.3 mW
-     - 0.56% (3.9 mV)
-     - 0.06% (0.41 mV)
+     - 13.0 mW
+     - 12.2 mW
+     - 0.8 mW
+     - 0.37% (2.6 mV)
+     - 0.05% (0.35 mV)
 
-Broadcast compare thus takes 1.95% of the 2.4% from bump to cell. The shift
+Broadcast compare thus takes 1.04% of the 2.4% from bump to cell. The shift
 workload ran with clk_strm and clk_apb running, which the chip stops in shift
 mode, so its figure is an upper bound. Both figures will move with the layout
 (``make signoff-tile`` and ``make signoff-hub`` give them again).

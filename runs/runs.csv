@@ -32,3 +32,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 030,sth_hub,final,-3.854,-3385.079,-0.107,2,0,,
 030,sth_hub,final,0.005,0.000,-0.000,2,0,,14729
 030,sth_hub,signoff,0.001,0.000,0.006,2,0,1518.5,14729
+031,sth_tile,signoff,0.002,0.000,0.002,2,0,3619.9,18565
+031,sth_hub,signoff,0.001,0.000,0.004,,0,1486.7,14367
+031,sth_hub,flat,0.012,0.000,-0.012,,,,

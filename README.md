@@ -18,73 +18,92 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## State
 
-The RTL is frozen (see [RTL freeze](#rtl-freeze)), and both levels are built
-from it to GDS and timing views by `make`. The tile's whole sign-off (run 023)
-ends in SIGNOFF PASS. The hub's whole sign-off (run 024) ends in SIGNOFF
-OPEN, with 27 checks passed and two open on `tool:` rows, so the hub is not
-signed off. The flat timing of both levels passes in both modes at SS and FF
-(run 025).
-What stays open stands in [signoff/pending](signoff/pending) with its figures
-and is listed below, and every run that decided something is recorded in
-[runs/](runs/).
+Release 1.0 is the commit that carries this README. It builds the design of
+commit f879cc4, on which run 031 ran; the commits after it mend the hand-off
+view check and the documents. Both levels are built from the clock-gated RTL
+(see [RTL freeze](#rtl-freeze)) to GDS, abstracts and timing views by `make`,
+and `make signoff` was run in one call from a clean clone with an empty build
+folder (run 031).
+
+Signed off: the tile. Its whole sign-off in run 031 ended in SIGNOFF PASS
+(28 checks), and its `--release` run on the same build passed as well.
+
+Not signed off: the hub. Its whole sign-off in run 031 passed 29 checks and
+failed `record` alone, because its recorded figures came from a placement
+made before the last shift constraints (cell area 2.1% and excepted ends 0.5%
+off). The figures were recorded again from run 031's layout, and no whole run
+has confirmed them since. The project's own flat timing of both levels also
+misses hold by 12 ps at FF inside the tiles, which stands in
+[signoff/pending](signoff/pending) with its figures. Every run that decided
+something is recorded in [runs/](runs/).
 
 ## Targets and results
 
+Figures from run 031 (commit f879cc4) unless the row names another run.
+
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 023, 024, bench `test=workload` |
-| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 023, 024, bench `test=unicast` |
-| Bench runs, RTL and netlists | all pass | all pass at both levels | 023, 024 |
-| Coverage, lines and branches | at least 90% | 99.5% and 99.4% (tile), 98.6% and 98.7% (hub) | 023, 024 |
-| Mutants caught, all and control | 85% and 70% | 90% and 85% (tile), 86.7% and 85% (hub) | 023, 024 |
-| Setup and hold slack, SS and FF, both modes, tile | not negative | +4.2 ps and +5.3 ps | 023 |
-| Setup and hold slack, SS and FF, both modes, hub | not negative | +6.7 ps and +3.9 ps | 024 |
-| Flat timing of both levels, setup and hold | not negative | +43 ps and +6 ps | 025 |
-| Static IR drop, tile | at most 0.6% | 0.21% (func), 0.06% (shift) | 023 |
-| Static IR drop, hub | at most 1.8% | 1.74% (func), 0.56% (shift) | 024 |
-| Tile-to-tile hop slack in the top, SS | not negative (570 ps for the hop) | +337 ps at least (T5 to T6) | 024 |
-| Placed cells, hub with eight tiles | about 204,000 | 206,788 placed, 223,203 final | 024 |
-| SLVT share | at most 35% | 0.1% (tile), 8.9% (hub) | `make own-checks` on the final netlists |
-| Chain balance, tile and top | within 5% | 0.1% and 0.6% | `make ci` |
-| Scan shift through the four channels | 0 bits wrong | 0 of 50,070 cells | `make scan-sim` on the final netlists |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS | 023 |
-| Sign-off of the hub | SIGNOFF PASS | SIGNOFF OPEN, 27 passed, 2 pending (`tool:`) | 024 |
+| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 031, bench `test=workload` |
+| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 031, bench `test=unicast` |
+| Bench runs, RTL and netlists | all pass | all pass at both levels, on RTL and on both netlists | 031 |
+| Coverage, lines and branches | at least 90% | 99.5% and 99.4% (tile), 98.6% and 98.7% (hub) | 031 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 96.7% and 90% (hub) | 031 |
+| Setup and hold slack, SS and FF, both modes, tile | not negative | +2.0 ps and +2.1 ps | 031 |
+| Setup and hold slack, SS and FF, both modes, hub | not negative | +0.5 ps and +4.0 ps | 031 |
+| Flat timing of both levels, setup and hold | not negative | setup +12 ps; hold -12 ps at FF inside the tiles (miss) | 031 |
+| Static IR drop, tile | at most 0.6% | 0.18% (func), 0.05% (shift) | 031 |
+| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.37% (shift) | 031 |
+| Power, broadcast compare and shift | none | 4.67 and 1.53 mW (tile), 41.5 and 13.0 mW (hub) | 031 |
+| Shift power, peak 2.5 ns window | none | 29.85 mW at test_ph0, 6.9% over the period's mean (88.0 mW if all tiles shared one phase) | 031 |
+| Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 031 |
+| Channels between and beside the tiles | at most 12 um | 11.88 um spine, 4.03 um beside | 031 (`make ci`) |
+| Placed cells, hub with eight tiles | about 204,000 | 136,870 placed, 162,887 final (33% under, see below) | 031 |
+| SLVT share | at most 35% | 0.9% (tile), 8.9% (hub) | 031 |
+| Chain balance, tile and top | within 5% | 0.1% and 0.6% | 031 |
+| Scan shift through the four channels | 0 bits wrong | 0 bits wrong in 4 channels of 12,524 to 12,507 shifts | 031 |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS | 031 |
+| Sign-off of the hub | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, `record` failed | 031 |
 
-The figures come from the commit that added the run record named.
+Open items and known weaknesses:
 
-Open items:
-
-- The hub's `equiv` and `rtl` checks stay open on two `tool:` rows. The
-  top's scan chains drive four of T0's scan inputs where the RTL ties them,
-  and the checks' `[[inserted]]` list takes ports alone (tried again in run
-  024). The scan shift simulation of the final netlists stands in for them.
-- The tile's timing views hold func arcs alone, so shift-mode timing across
-  the tile boundary rests on the flat timing (run 025), not on the hub's own
-  sign-off.
-- The final layouts hold 9.4% more cells than the 204,000 planned, from the
-  clock trees and hold repair; at placement the figure is 1.4% over.
-- Mutants that survive at the hub: a redundant state bit of the sequencer,
-  the expected FIFO's refill term, `u_slot.fetched`, and three faults on the
-  shift-mode clocks (the stream clock mux's select, two phase outputs), which
-  the RTL, having no scan path, cannot show (run 024).
-- The hub's drop on broadcast compare is 1.74% against 1.8%, and the
-  sign-off's DRC deck judges 156 of the die's 780 windows.
-- `make signoff` was run here step by step (tile and hub flows, both whole
-  sign-offs, the flat timing and the own checks on the final netlists), not
-  in one call from an empty build folder.
+- Flat timing misses hold at FF inside every tile, by 12 ps in func mode (36
+  ends) and 9 ps in shift mode (33 ends), on paths that leave the tile's
+  stream clock tree for its shift tree (func) or its APB tree (shift). The
+  tile alone passes them by 2 ps, and at the hub the slews at the tile's clock
+  pins and the derates on the separate trunks take about 14 ps more. A flow
+  hold margin on those paths (run 032) brought the misses to 1 ps but broke
+  the tile's stream input ports, so it was not kept.
+- The placed hub holds 136,870 cells, 33% under the 204,000 planned, since
+  the clock gates removed every tile's hold multiplexers and storage resets;
+  the FIFO depth is already at the top of its accepted range, and no logic is
+  added to reach a size.
+- Surviving mutants with written arguments (run 029): the expected FIFO's
+  refill term, a tile's clear wait term, the error flag's select term, the
+  response FIFO's flush term and a bit of the sequencer's window edge
+  (argued equivalent), the shift clock mux's select in test mode (no scan path
+  in the RTL), and a slot load enable that shows only with a full expected
+  FIFO and no overflow, which the bench does not reach.
+- The tile's and hub's setup slack at sign-off is 2.0 ps and 0.5 ps, and
+  the stream input ports of the tile have a window of a few ps between setup
+  at SS and hold at FF.
+- The hub's timing views carry no arc on `test_ph0_out`, a clock made
+  inside the hub; the chip top must declare it as a generated clock.
+- The sign-off's DRC deck judges a sample of each die's windows.
+- CI took 34 minutes in a clean clone, over the 20 minutes aimed at.
 
 ## RTL freeze
 
-The RTL is frozen at commit a81e927, the last change to `rtl/`. From here an
-RTL change needs a reason from a sign-off report, a review or a failing test,
-named in its commit and its run record. The outlines are frozen with it, and
-the floorplan check (`flow/check_targets.py`, run in CI) holds each placed
-level to them.
+The RTL was frozen at commit a81e927. The one change since is the clock
+gating (commit 97940bb), which the requirements ask for, reviewed before it
+was written (rows G1 to G7 of the design review) and recorded in run 028. The
+outlines were derived again from the gated netlist and frozen with it, and the
+floorplan check (`flow/check_targets.py`, run in CI) holds each placed level
+to them.
 
 | Level | Die (um) | Core (um) | Utilization |
 |---|---|---|---|
-| `sth_tile` | 123.12 x 62.64 | 120.96 x 60.48 | 54.7% placed, 57.2% final |
-| `sth_hub` | 519.106 x 141.43 | 515.1 x 139.6 | west column 58.0% placed; top's cells 17.9% of its rows final |
+| `sth_tile` | 112.32 x 57.24 | 110.16 x 55.08 | 54.7% placed, 60% final |
+| `sth_hub` | 476.23 x 130.36 | 472.23 x 128.52 | west column 55.7% placed |
 
 ## Building
 
@@ -98,10 +117,12 @@ through GDS and timing views. The main targets:
 | `make tile`, `make hub` | synthesis, floorplan, scan, placement |
 | `make views`, `make hub-views`, `make hub-gds` | routed layouts, GDS and timing views |
 | `make equivalence` | the placed tile proved equal to its RTL |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and chain descriptions of both levels, in `build/handoff/` |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF with func and shift arcs, netlist, SPEF, SDC and chain descriptions of both levels, in `build/handoff/`, read back by `make handoff-views` |
 | `make signoff-tile`, `make signoff-hub` | whole sign-off of a level, and power and drop on the shift workload |
 | `make flat-timing` | both levels' final netlists timed flat, both modes at SS and FF |
-| `make own-checks` | chain descriptions, scan shift simulation, reset simulation, SLVT share, cell count, each with its bad input |
+| `make own-checks` | chain descriptions, scan shift simulation, reset simulation, SLVT share, cell count, the bench's bad inputs, each with its bad input |
+| `make shift-windows` | the hub's shift power in each 2.5 ns window of a shift period |
+| `make integration-figures` | pin table and clock insertion delays for doc/integration.rst |
 | `make signoff` | all of the above from the sources, with the own checks on the final netlists |
 | `make ci` | what CI runs |
 
