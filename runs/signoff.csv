@@ -1,19 +1,19 @@
 name,figure,value
 sth_hub,bench_cycles_per_shift,4
 sth_hub,bench_unicast_cycles_per_shift,32
-sth_hub,cell_area_um2,1518.52
+sth_hub,cell_area_um2,1486.68
 sth_hub,core_area_um2,60691
 sth_hub,die_area_um2,62081.3
-sth_hub,excepted_endpoints,5842
+sth_hub,excepted_endpoints,5874
 sth_hub,exceptions,23
-sth_hub,hold_slack_ns,0.005711
+sth_hub,hold_slack_ns,0.003966
 sth_hub,max_delays_ns,20
 sth_hub,period_ns,1
-sth_hub,power_mw,41.6881
-sth_hub,setup_slack_ns,0.001342
+sth_hub,power_mw,41.4551
+sth_hub,setup_slack_ns,0.000546
 sth_hub,synth_cells,2757
-sth_hub,timed_endpoints,8324
-sth_hub,wire_length_um,192908
+sth_hub,timed_endpoints,8340
+sth_hub,wire_length_um,193180
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
 sth_tile,cell_area_um2,3619.88
