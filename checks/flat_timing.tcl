@@ -28,39 +28,6 @@ read_verilog $tile_netlist
 read_verilog $hub_netlist
 link_design sth_hub
 
-# parasitics of each level
-foreach index $tiles {
-  read_spef -path u_tile$index $tile_parasitics
-}
-read_spef $hub_parasitics
-
-# A driver without wires is harmless only where nothing reads its net, as at the adders' unused carry outputs.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-  error "flat timing: the parasitic annotation report could not be read"
-}
-set bare {}
-foreach line [split $annotation \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Found* $name]} continue
-  set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-  if {![llength $driver]} { set driver [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
-  if {![llength $driver]} { error "flat timing: the annotation report names $name, which is no pin" }
-  set net [get_nets -quiet -of_objects $driver]
-  if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
-    lappend bare $name
-  }
-}
-puts "annotation at $corner: $unannotated drivers without parasitics, [llength $bare] of them with loads;\
-  $partial in part"
-foreach name [lrange $bare 0 19] {
-  puts "  no parasitics: $name"
-}
-if {[llength $bare] || $partial} {
-  error "flat timing: parasitics are missing at $corner"
-}
-
 # Both modes as scenes of the one corner, their clocks propagated through the built trees. The port budgets
 # count from the register nearest the mean clock arrival, which here takes in the tiles' registers and this corner
 # alone, so the top's port paths can differ from the hub flow's by a reference pin of another latency.
@@ -68,6 +35,75 @@ foreach mode $modes {
   set_mode $mode
   define_scene ${corner}_$mode -mode $mode -liberty $libraries
 }
+
+# Parasitics of each level, read once the scenes stand: a file read before define_scene stays with the
+# default scene, which the first define_scene replaces, and every scene would then time pin loads alone.
+foreach index $tiles {
+  read_spef -path u_tile$index $tile_parasitics
+}
+read_spef $hub_parasitics
+
+# Each scene is checked for its parasitics. A driver without wires is harmless only where nothing reads its net,
+# as at the adders' unused carry outputs.
+foreach mode $modes {
+  set_mode $mode
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "flat timing: the parasitic annotation report could not be read"
+  }
+  set bare {}
+  foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {![llength $driver]} { set driver [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {![llength $driver]} { error "flat timing: the annotation report names $name, which is no pin" }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+      lappend bare $name
+    }
+  }
+  puts "annotation at $corner in $mode: $unannotated drivers without parasitics, [llength $bare] of them with loads;\
+    $partial in part"
+  foreach name [lrange $bare 0 19] {
+    puts "  no parasitics: $name"
+  }
+  if {[llength $bare] || $partial} {
+    error "flat timing: parasitics are missing at $corner in $mode"
+  }
+}
+
+# The annotation report above speaks for the parasitics as read, not for each scene, so each scene's timer is
+# asked for the wire load of sampled nets of every level: a scene without parasitics reads pin loads alone.
+proc wire_load {scene net} {
+  with_output_to_variable text { report_net -scene $scene -digits 4 [get_full_name $net] }
+  if {![regexp {Wire capacitance: ([0-9.eE+-]+)} $text -> load]} {
+    error "flat timing: no wire capacitance in the net report of [get_full_name $net]"
+  }
+  return $load
+}
+set samples {}
+foreach level [concat [lmap index $tiles { string cat u_tile$index/ }] {{}}] {
+  set count 0
+  foreach net [get_nets ${level}*] {
+    if {[llength [get_pins -quiet -of_objects $net]] < 3} continue
+    lappend samples $net
+    if {[incr count] == 40} break
+  }
+  if {$count < 40} { error "flat timing: fewer than 40 nets to sample at level '$level'" }
+}
+foreach mode $modes {
+  set wired 0
+  foreach net $samples {
+    if {[wire_load ${corner}_$mode $net] > 0} { incr wired }
+  }
+  puts "wire loads at $corner in $mode: $wired of [llength $samples] sampled nets"
+  if {$wired < 0.95 * [llength $samples]} {
+    error "flat timing: the $mode scene at $corner times sampled nets without their wires"
+  }
+}
+
 set ::clock_tree_built 1
 foreach mode $modes {
   read_sdc -mode $mode constraints/sth_hub.$mode.sdc
