@@ -26,6 +26,12 @@ create_clock -name clk_apb -period 10000 [get_ports clk_apb]
 # margins
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
+# Between clk_strm and clk_shift, which the hub brings to these pins on trunks of their own of about 250 ps at FF
+# from a common port buffer, the derates of the two trunks alone part the pins by about 32 ps (flat timing of
+# run 031), which the pins' ideal edges here do not show. Paths between the two keep 35 ps of hold for it.
+set_clock_uncertainty -hold 45 -from [get_clocks clk_strm] -to [get_clocks clk_shift]
+# as above, the other way
+set_clock_uncertainty -hold 45 -from [get_clocks clk_shift] -to [get_clocks clk_strm]
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95

@@ -5,12 +5,13 @@ source flow/sth_tile/reports.tcl
 read_spef build/tile/route.spef
 read_constraints
 
-# near misses of the functional mode
-# The stream input paths come within a few ps of missing setup at the slow corner and carry hold cells for the
-# fast one, so setup repair leaves them where they are. Each cell on the worst path to an endpoint under the
-# margin is tried in every size and threshold of its kind, and keeps the one that leaves the most of the
-# endpoint's worse slack, as long as no check of any scene gets worse. The apb feed-throughs of shift mode are
-# left out: no cell closes them.
+# near misses
+# The stream input paths come within a few ps of missing setup at the slow corner and hold at the fast one, since
+# the tree's variation from the reference register to theirs is charged at both, so neither repair can move them
+# without breaking the other. Each cell on the worst path to an endpoint under a margin (setup in func mode at the
+# slow corner, hold in either mode at the fast one) is tried in every size and threshold of its kind, and keeps the
+# one that leaves the most of the endpoint's worse slack, as long as no check of any scene gets worse. The apb
+# feed-throughs of shift mode are left out of setup: no cell closes them.
 proc pin_object {name} {
   set escaped [string map {[ \\[ ] \\]} $name]
   if {[string first / $name] < 0} { return [get_ports $escaped] }
@@ -34,7 +35,9 @@ proc worst_checks {} {
   expr {min($worst, [worst_slack -max -scene SS_func], [worst_slack -max -scene FF_func])}
 }
 
+# the cells of the endpoint's worst path of the side that binds it, back to its start
 proc worst_path_cells {pin} {
+  set side [expr {[slack_of $pin min] < [slack_of $pin max] ? "min" : "max"}]
   set cells {}
   while {1} {
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -44,7 +47,7 @@ proc worst_path_cells {pin} {
     lappend cells $cell
     set next {}
     foreach input [get_pins -of_objects $cell -filter "direction == input"] {
-      if {$next eq "" || [slack_of $input max] < [slack_of $next max]} { set next $input }
+      if {$next eq "" || [slack_of $input $side] < [slack_of $next $side]} { set next $input }
     }
     set pin $next
   }
@@ -67,14 +70,20 @@ proc variants {cell} {
   lsort -unique $names
 }
 
-# The margin covers the sign-off's own extraction and timer, which were seen up to 5 ps below the layout's.
+# The margins cover the sign-off's own extraction and timer, which were seen up to 5 ps below the layout's in setup
+# and 2 ps in hold.
 set margin 15.0
+set hold_margin 5.0
 with_output_to_variable text {
   report_checks -scenes SS_func -path_delay max -slack_max $margin -group_path_count 100 -endpoint_path_count 1 -format end
+  foreach scene {FF_func FF_shift} {
+    report_checks -scenes $scene -path_delay min -slack_max $hold_margin -group_path_count 100 -endpoint_path_count 1 \
+      -format end
+  }
 }
 set endpoints {}
 foreach line [split $text \n] {
-  if {[regexp {^(\S+) .*\((MET|VIOLATED)\)$} $line -> name]} { lappend endpoints $name }
+  if {[regexp {^(\S+) .*\((MET|VIOLATED)\)$} $line -> name] && $name ni $endpoints} { lappend endpoints $name }
 }
 
 global_route -start_incremental
