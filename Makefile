@@ -176,16 +176,26 @@ signoff: handoff signoff-tile signoff-hub flat-timing flat-timing-bad-input shif
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS)
 	$(MAKE) --no-print-directory integration-figures integration-bad-input
 
-# continuous integration: each step is judged on its own, and a summary line closes the run
+# continuous integration: each step is judged on its own, and a summary line closes the run. The function steps
+# (benches and mutants, from the RTL alone) run beside the layout steps, which go in order.
 CI := $(BUILD)/ci
-CI_STEPS := lint tile-flow tile-equivalence tile-targets tile-early hub-flow hub-targets hub-early \
-  targets-bad-input own-checks tile-function hub-function
+CI_LAYOUT_STEPS := lint tile-flow tile-equivalence tile-targets tile-early hub-flow hub-targets hub-early \
+  targets-bad-input own-checks
+CI_FUNCTION_STEPS := tile-function hub-function
+CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 
 ci:
 	@rm -rf $(CI) && mkdir -p $(CI)
-	@passed=0; failed=0; \
+	@steps() { \
+	  for step in "$$@"; do \
+	    if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+	      echo pass > $(CI)/$$step.result; else echo FAIL > $(CI)/$$step.result; fi; \
+	  done; \
+	}; \
+	steps $(CI_FUNCTION_STEPS) & steps $(CI_LAYOUT_STEPS); wait; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	  if $(MAKE) --no-print-directory ci-$$step > $(CI)/$$step.log 2>&1; then \
+	  if [ "$$(cat $(CI)/$$step.result 2>/dev/null)" = pass ]; then \
 	    echo "ci step $$step: pass"; passed=$$((passed + 1)); \
 	  else \
 	    echo "ci step $$step: FAIL"; tail -n 15 $(CI)/$$step.log; failed=$$((failed + 1)); \
