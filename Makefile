@@ -20,7 +20,7 @@ TILE_SCENES := flow/sth_tile/scenes.tcl flow/sth_tile/reports.tcl
 SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   OA_$(vt)_SS_nldm_211120.lib.gz SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)))
 
-BENCH_RUNS := workload unicast unequal capgap lastfail apply strmreset apbreset crc regs shift
+BENCH_RUNS := workload unicast unequal capgap expfull lastfail apply strmreset apbreset crc regs shift
 
 .PHONY: all ci lint bench synth floorplan place tile clock route eco final gds views equivalence pictures signoff-ld signoff-early \
   signoff-tile handoff signoff clean

@@ -96,6 +96,7 @@
       "+test=unicast",
       "+test=unequal",
       "+test=capgap",
+      "+test=expfull",
       "+test=lastfail",
       "+test=apply",
       "+test=strmreset",

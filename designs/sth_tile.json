@@ -75,6 +75,7 @@
       "+test=unicast",
       "+test=unequal",
       "+test=capgap",
+      "+test=expfull",
       "+test=lastfail",
       "+test=apply",
       "+test=strmreset",

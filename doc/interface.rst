@@ -473,6 +473,11 @@ Testbench runs
      - back-to-back patterns at the least capture gap with no error, then one
        cycle short, which sets the gap cause, then sixteen cycles short, so
        that vectors wait in the stimulus FIFO through the patterns after it
+   * - ``test=expfull``
+     - a pattern pushed whole inside the capture window of the one before,
+       so that every FIFO holds 24 vectors for some cycles with no push, which
+       must end with the gap cause and no fail, and then the same with one
+       vector more, which sets the overflow cause
    * - ``test=lastfail``
      - a miscompare only in the last shift of the last pattern at T7, seen in
        the final status with pending clear

@@ -1501,6 +1501,10 @@ module sth_hub_tb;
     rst_apb_n = 1'b1;
   endtask
 
+  // The ready register resets at a clock edge, so it is judged from the first clk_apb edge after rst_apb_n falls.
+  always @(negedge rst_apb_n)
+    apb_edges = 0;
+
   always @(posedge clk_apb)
     apb_edges++;
 
@@ -1792,6 +1796,57 @@ module sth_hub_tb;
     final_status(expected, 32'hFFFF_00F0);
     for (int n = 0; n < TILES; n++)
       expect_tile_status(n, 32'h0000_0502, 32'h0000_0506);
+  endtask
+
+  task automatic run_expfull();
+    setup_t setup;
+    logic [31:0] expected;
+    longint start;
+    int window;
+
+    window = 40;
+    setup = broadcast_setup(24, window);
+    apply_setup(setup);
+
+    // The second pattern starts 24 cycles after the first one's last word and is pushed whole before the
+    // capture window ends, so every FIFO of each tile holds 24 vectors, its depth, for about 50 cycles with no
+    // push. Its compares must still meet their own E and M words.
+    send_scan_broadcast(24);
+    gap_free = 1;
+    push_idle(20);
+    send_scan_broadcast(24);
+    gap_free = 0;
+    expected = status_word(4'b0000, 1, 0, 0, 0, 8'h00, 8'hFF, 0);
+    final_status(expected);
+    for (int n = 0; n < TILES; n++) begin
+      expect_tile_status(n, 32'h0000_0402, 32'h0000_3F07);
+      expect_tile_fail(n, 32'h0);
+    end
+    for (int n = 0; n < TILES; n++)
+      clear_tile(n);
+
+    // one vector more at the same times overflows
+    apply_setup(setup);
+    start = edge_count;
+    for (int n = 0; n < TILES; n++) begin
+      chaos[n] = 1;
+      pending_unknown_from[n] = start;
+      fail_flags[n].add(32'hFFFF_FFFF, start, NEVER, 0);
+    end
+    send_scan_broadcast(24);
+    gap_free = 1;
+    push_idle(20);
+    send_scan_broadcast(25);
+    gap_free = 0;
+    wait_driven();
+    wait_cycles(4 * (window + 1) + 24 * SHIFT_PERIOD + 200);
+    for (int n = 0; n < TILES; n++) begin
+      cause_flags[n].add(32'h1 << CAUSE_OVERFLOW, start, edge_count);
+      pending_unknown_to[n] = edge_count;
+    end
+    final_status(expected, 32'hFFFF_00F0);
+    for (int n = 0; n < TILES; n++)
+      expect_tile_status(n, 32'h0000_0502, 32'h0000_3F06);
   endtask
 
   task automatic run_lastfail();
@@ -2381,6 +2436,7 @@ module sth_hub_tb;
       "unicast": run_unicast();
       "unequal": run_unequal();
       "capgap": run_capgap();
+      "expfull": run_expfull();
       "lastfail": run_lastfail();
       "apply": run_apply();
       "strmreset": run_strmreset();
