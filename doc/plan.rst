@@ -570,8 +570,9 @@ APB reset alone
    stays armed and is loaded by the next APPLY packet.
 
 A port takes no transfer while the logic behind it is in reset. The stream
-input is ignored during stream reset. During APB reset, and until the APB
-domain's synchronizer releases, ``apb_pready`` stays low. An APB access that
+input is ignored during stream reset. From the first clk_apb edge after
+``rst_apb_n`` falls until the APB domain's synchronizer releases,
+``apb_pready`` is low, since its register resets at a clock edge. An APB access that
 starts in the first cycle after ``rst_apb_n`` rises therefore waits and then
 completes normally. The hub judges every access to stream-domain state (hub STATUS,
 CLEAR and APPLY, tile STATUS, FAIL and CLEAR) at the clk_apb edge that ends
@@ -757,11 +758,14 @@ of that outside.
 
 Inside each tile, paths cross between clk_strm and clk_shift in both
 directions within one stream cycle, timed with the two clocks in phase at the
-tile's pins. The hub brings them down separate trunks, clk_shift behind its
-divider, so the ECO stage sets the two within half a delay cell of each other
-at the tiles at FF (at most 2.4 ps apart in run 024). The trunks' own on-chip variation
-is then seen only by the flat timing of both levels, which keeps 8 ps of hold
-at FF on these paths in run 025.
+tile's pins. The hub brings them down separate trunks of about 250 ps at FF,
+clk_shift behind its divider, so the ECO stage sets the two within half a
+delay cell of each other at the tiles at FF. The 5% OCV of the two trunks
+still parts them by about 32 ps at FF, which ideal clocks at the tile's pins
+do not show, so the tile's constraints give every path between the two clocks
+45 ps of hold uncertainty, 35 ps above the rest. The flat timing of both
+levels checks the two trunks and the tile together (run 033: at least 19 ps of
+hold at FF on these paths).
 
 The ``cfg_*`` and ``sts_*`` signals are single-cycle paths on clk_strm and are
 timed as such. The configuration path to the farthest tile is about 0.49 ns.

@@ -1,31 +1,31 @@
 name,figure,value
 sth_hub,bench_cycles_per_shift,4
 sth_hub,bench_unicast_cycles_per_shift,32
-sth_hub,cell_area_um2,1486.68
+sth_hub,cell_area_um2,1443.14
 sth_hub,core_area_um2,60691
 sth_hub,die_area_um2,62081.3
-sth_hub,excepted_endpoints,5874
+sth_hub,excepted_endpoints,5794
 sth_hub,exceptions,23
-sth_hub,hold_slack_ns,0.003966
+sth_hub,hold_slack_ns,0.004628
 sth_hub,max_delays_ns,20
 sth_hub,period_ns,1
-sth_hub,power_mw,41.4551
-sth_hub,setup_slack_ns,0.000546
-sth_hub,synth_cells,2757
-sth_hub,timed_endpoints,8340
-sth_hub,wire_length_um,193180
+sth_hub,power_mw,41.4562
+sth_hub,setup_slack_ns,0.0044
+sth_hub,synth_cells,2758
+sth_hub,timed_endpoints,8300
+sth_hub,wire_length_um,189077
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
-sth_tile,cell_area_um2,3619.88
+sth_tile,cell_area_um2,3614.86
 sth_tile,core_area_um2,6067.61
 sth_tile,die_area_um2,6429.2
 sth_tile,excepted_endpoints,6212
 sth_tile,exceptions,17
-sth_tile,hold_slack_ns,0.002078
+sth_tile,hold_slack_ns,0.002806
 sth_tile,max_delays_ns,15
 sth_tile,period_ns,1
-sth_tile,power_mw,4.67155
-sth_tile,setup_slack_ns,0.002021
+sth_tile,power_mw,4.64791
+sth_tile,setup_slack_ns,0.002326
 sth_tile,synth_cells,14189
 sth_tile,timed_endpoints,25744
-sth_tile,wire_length_um,129006
+sth_tile,wire_length_um,129201
