@@ -9,7 +9,7 @@ debugging.
 Placement at the chip top
 -------------------------
 
-The hub is a strip of 476.23 x 130.36 um (run 031). Its west edge faces the
+The hub is a strip of 476.23 x 130.36 um (run 035). Its west edge faces the
 die edge where the test port is, one retiming stage away, and carries the
 stream, APB, clock, reset and test pins. The north edge carries the chain pins
 of clusters 0 to 3 and the south edge those of clusters 7 to 4 from west to
@@ -22,7 +22,7 @@ BUFx4 for ``clusN_shift_clk``).
 
 The hub uses every layer up to M9, with signals on M1 to M7 and its grid on
 M8 and M9, so no wire of the chip can cross it. Positions below are
-taken from the abstract of run 031 (build/hub/views/sth_hub.lef), in um from
+taken from the abstract of run 035 (build/hub/views/sth_hub.lef), in um from
 the die's south-west corner along the edge. ``make integration-figures``
 writes them again to build/integration/pins.tsv from a new layout.
 
@@ -112,7 +112,7 @@ Clocks
 The hub's clock trees are built and balanced inside it, so the chip sees
 each clock pin as one sink with the insertion delay below. Each figure is the
 arrival midway between early and late, with the 5% derates, on the hand-off
-netlist and parasitics of run 031. The port budgets count from the mean over
+netlist and parasitics of run 035. The port budgets count from the mean over
 the top's registers, so the chip should clock the registers that meet the
 hub's ports at that depth. The divider's three flops take clk_strm ahead of
 the tree and are left out. The Liberty views also carry the minimum and
@@ -131,29 +131,29 @@ one corner and mode a session in OpenROAD's ``sta``
      - FF
    * - ``clk_strm``
      - 376 registers of the top
-     - 664.8 (606.7 to 813.6)
-     - 467.5 (427.9 to 569.3)
-     - 356.6 (326.5 to 432.5)
+     - 654.7 (614.0 to 746.3)
+     - 459.6 (431.0 to 521.1)
+     - 348.9 (326.7 to 394.0)
    * - ``clk_apb``
      - 241 registers of the top
-     - 713.7 (622.7 to 773.6)
-     - 494.1 (431.0 to 536.6)
-     - 370.8 (323.3 to 403.1)
+     - 707.9 (618.1 to 759.5)
+     - 489.6 (427.5 to 526.6)
+     - 367.0 (319.9 to 395.3)
    * - ``clk_strm``
      - the eight ``clusN_shift_clk`` pins
-     - 832.8 (830.2 to 835.9)
-     - 595.9 (593.6 to 598.5)
-     - 463.4 (461.4 to 465.6)
+     - 797.3 (794.5 to 800.1)
+     - 572.1 (569.6 to 574.5)
+     - 446.1 (443.8 to 448.3)
    * - ``clk_test``
      - 617 registers of the top on test_ph0 (shift mode)
-     - 908.5 (832.9 to 1039.8)
-     - 626.0 (577.2 to 718.6)
-     - 467.3 (427.1 to 538.5)
+     - 875.7 (815.9 to 957.2)
+     - 601.4 (555.9 to 655.0)
+     - 446.2 (409.0 to 485.0)
    * - ``clk_test``
      - the ``test_ph0_out`` pin
-     - 318.5
-     - 211.2
-     - 152.0
+     - 299.6
+     - 198.0
+     - 141.2
 
 The latest registers of the top on clk_strm and clk_apb are those behind its
 clock gates (the table copy, the table entries and the APB request and read
@@ -207,7 +207,7 @@ Power
 The hub's grid on M8 and M9 is fed from bumps straight above it, VDD and VSS
 alternating along both axes. The chip must place its bumps over the hub as
 below, with each pad landing on the M9 straps of its own net, or the drop
-figures do not hold. Positions are from the floorplan of run 031
+figures do not hold. Positions are from the floorplan of run 035
 (build/hub/bumps.tsv), from the die's south-west corner.
 
 .. list-table:: Bump array over the hub
@@ -231,7 +231,7 @@ chip's to budget. Power is taken at TT, from activity without cell delays,
 and the hub counts each tile at the power of the tile's own sign-off in the
 same workload.
 
-.. list-table:: Power and static drop by workload (run 031)
+.. list-table:: Power and static drop by workload (run 035)
    :header-rows: 1
 
    * - Workload
@@ -242,18 +242,18 @@ same workload.
      - Drop, in a tile
    * - broadcast compare, random data (func)
      - 41.5 mW
-     - 37.4 mW
-     - 4.1 mW
+     - 37.2 mW
+     - 4.3 mW
      - 0.86% (6.0 mV)
-     - 0.18% (1.26 mV)
+     - 0.19% (1.34 mV)
    * - shift, random scan data on every chain
-     - 13.0 mW
+     - 13.1 mW
      - 12.2 mW
-     - 0.8 mW
-     - 0.37% (2.6 mV)
-     - 0.05% (0.35 mV)
+     - 0.9 mW
+     - 0.32% (2.2 mV)
+     - 0.04% (0.31 mV)
 
-Broadcast compare thus takes 1.04% of the 2.4% from bump to cell. The shift
+Broadcast compare thus takes 1.05% of the 2.4% from bump to cell. The shift
 workload ran with clk_strm and clk_apb running, which the chip stops in shift
 mode, so its figure is an upper bound. Both figures will move with the layout
 (``make signoff-tile`` and ``make signoff-hub`` give them again).
@@ -264,7 +264,7 @@ Shift current by phase
 The top shifts on test_ph0 and tile j on test_ph((j + 1) mod 4), so two
 tiles share each phase and the shift current of the eight tiles is spread
 over the four edges of a shift period. The table gives the power in each
-2.5 ns window of one 10 ns shift period (run 031). Each window is centred on
+2.5 ns window of one 10 ns shift period (run 035). Each window is centred on
 the rising clk_test edge that raises one phase, and since the activity has
 no cell delays, it holds every transition of that edge. The period starts at
 the test_ph0 rise at 558.75 ns, in the middle of the workload's scan shift.
@@ -277,7 +277,7 @@ Every tile is taken at T0's power at the same distance from its own phase
 edge, so each window holds two tiles at their own edge. ``make
 shift-windows`` repeats the measurement (build/shift-windows).
 
-.. list-table:: Shift power by phase window, run 031
+.. list-table:: Shift power by phase window, run 035
    :header-rows: 1
 
    * - Window
@@ -285,30 +285,29 @@ shift-windows`` repeats the measurement (build/shift-windows).
      - One tile (T0)
      - Hub
    * - test_ph0
-     - 3.20 mW
+     - 3.08 mW
      - 0.04 mW
-     - 29.85 mW
+     - 29.60 mW
    * - test_ph1
-     - 0.51 mW
-     - 10.94 mW
-     - 27.16 mW
+     - 0.56 mW
+     - 10.89 mW
+     - 27.07 mW
    * - test_ph2
-     - 0.89 mW
-     - 0.02 mW
-     - 27.54 mW
+     - 0.95 mW
+     - 0.01 mW
+     - 27.46 mW
    * - test_ph3
-     - 0.51 mW
+     - 0.55 mW
      - 2.32 mW
-     - 27.16 mW
+     - 27.07 mW
 
-The peak is the test_ph0 window at 29.85 mW, 6.9% above the period's mean
-of 27.92 mW, where the top's own registers shift. With all eight tiles on
-one phase the peak window would take 88.0 mW. Run 026 measured the layouts
+The peak is the test_ph0 window at 29.60 mW, 6.5% above the period's mean
+of 27.80 mW, where the top's own registers shift. With all eight tiles on
+one phase the peak window would take 87.6 mW. Run 026 measured the layouts
 before the clock gates, with a peak of 31.65 mW. A tile's power two windows
 after its own edge is that of its lockup latches, which open as its phase
-falls. The figures come
-from one period of random scan data, with clk_strm and clk_apb running as
-in the shift workload.
+falls. The figures come from one period of random scan data, with clk_strm
+and clk_apb running as in the shift workload.
 
 Resets
 ------
@@ -319,7 +318,10 @@ asserted independently, with the outcomes given in doc/plan.rst (Resets).
 Assertion acts at once, but every register behind the synchronizers has a
 synchronous reset, so the clocks must run while the resets are low. The
 testbench holds both low for 40 ns (four clk_apb cycles) with clk_strm and
-clk_apb running, and the chip should hold them at least as long.
+clk_apb running, and the chip should hold them at least as long. In shift
+mode every domain runs on a test phase, and the phases stand still while
+``rst_strm_n`` is low, so a reset in shift mode does not reach the registers.
+Reset the hub in func mode.
 
 Either reset may be released first. After ``rst_apb_n`` rises, an APB access
 waits with ``apb_pready`` low until the synchronizer releases. After
@@ -430,7 +432,7 @@ chip's timer sees the scan ports of both modes. ``test_ph0_out`` has no arc,
 since the timer writes none for a clock made inside the hub: the chip declares
 it as a generated clock of ``clk_test``, divided by four. ``make
 handoff-views`` reads every view back against the final netlist and the
-constraints of both modes (run 031). The flow that builds these views, and
+constraints of both modes (run 035). The flow that builds these views, and
 their state, are described in the README and runs/.
 
 Chain descriptions
@@ -474,7 +476,7 @@ assumed, because it belongs to the build the file came from.
      - the inversion from ``test_si[p]`` to this row's output
 
 The end row's ``bit`` is the channel's length in shifts, L (12,524, 12,524,
-12,515 and 12,507 in run 031), and its ``parity`` that of the whole channel.
+12,515 and 12,507 in run 035), and its ``parity`` that of the whole channel.
 A lockup of phase 3 that feeds a flop of phase 0 holds a bit of its own and
 has a bit number. To leave value v at the output of the row with bit b, the
 tester sends v, inverted when that row's parity is 1, as shift L - 1 - b of

@@ -43,7 +43,9 @@ fails. The kill rests on random data (one chance in 2^32 that the two words
 match for seed 1). If the slot or sequencer latency grew by about 50 cycles,
 the first half would no longer fill the FIFO and would still pass; the
 overflow half would then fail and show it. The run is listed in
-doc/interface.rst and given to both levels' sign-off benches.
+doc/interface.rst and given to both levels' sign-off benches. The sign-off's
+own mutant turned out to change slot 0 alone, which this run does not reach
+(run 035).
 
 The ready check in APB reset
 ----------------------------

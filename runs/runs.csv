@@ -35,3 +35,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 031,sth_tile,signoff,0.002,0.000,0.002,2,0,3619.9,18565
 031,sth_hub,signoff,0.001,0.000,0.004,,0,1486.7,14367
 031,sth_hub,flat,0.012,0.000,-0.012,,,,
+033,sth_tile,signoff,0.002,0.000,0.003,,0,3614.9,18690
+033,sth_hub,signoff,0.004,0.000,0.005,,0,1443.1,13869
+033,sth_hub,flat,0.021,0.000,0.005,,,,
+035,sth_tile,signoff,0.002,0.000,0.003,,0,3614.9,18690
+035,sth_hub,flat,0.021,0.000,0.005,,,,
+035,sth_hub,signoff,0.004,0.000,0.005,,0,1443.1,13869

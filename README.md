@@ -18,78 +18,85 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 ## State
 
-Release 1.0 is the commit that carries this README. It builds the design of
-commit f879cc4, on which run 031 ran; the commits after it mend the hand-off
-view check and the documents. Both levels are built from the clock-gated RTL
-(see [RTL freeze](#rtl-freeze)) to GDS, abstracts and timing views by `make`,
-and `make signoff` was run in one call from a clean clone with an empty build
-folder (run 031).
+Release 1.1 is the commit that carries this README. It builds the design of
+commit c3fba87, on which run 035 ran; the commits after it add the run
+records, layout pictures and documents. Both levels are built from the
+clock-gated RTL (see [RTL freeze](#rtl-freeze)) to GDS, abstracts and timing
+views by `make`, and `make signoff` was run in one call from a clean clone
+with an empty build folder (run 035). In that run the hub's whole sign-off,
+which waited behind the shift power runs, was started by hand with its rule's
+own commands on the same build, and the own checks that follow it in the rule
+were run by hand in the same way.
 
-Signed off: the tile. Its whole sign-off in run 031 ended in SIGNOFF PASS
-(28 checks), and its `--release` run on the same build passed as well.
+Signed off: both levels. In run 035 the tile's whole sign-off ended in
+SIGNOFF PASS (28 checks) and the hub's in SIGNOFF PASS (30 checks), each with
+the lock and the recorded figures compared. The tile's `--release` run on the
+same build passed too. The hub's was not run.
 
-Not signed off: the hub. Its whole sign-off in run 031 passed 29 checks and
-failed `record` alone, because its recorded figures came from a placement
-made before the last shift constraints (cell area 2.1% and excepted ends 0.5%
-off). The figures were recorded again from run 031's layout, and no whole run
-has confirmed them since. The project's own flat timing of both levels also
-misses hold by 12 ps at FF inside the tiles, which stands in
-[signoff/pending](signoff/pending) with its figures. Every run that decided
-something is recorded in [runs/](runs/).
+The flat timing of both levels passes in both modes at SS and FF, and the
+project's own checks pass on the final netlists. Every run that decided
+something is recorded in [runs/](runs/), and nothing stands in
+[signoff/pending](signoff/pending). CI (`make ci`) passed 12 of 12 steps in
+19 minutes in a clean clone of commit c3fba87, with 4 threads a run and
+sign-off runs beside it on the same machine.
 
 ## Targets and results
 
-Figures from run 031 (commit f879cc4) unless the row names another run.
+Figures from run 035 (commit c3fba87) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 031, bench `test=workload` |
-| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 031, bench `test=unicast` |
-| Bench runs, RTL and netlists | all pass | all pass at both levels, on RTL and on both netlists | 031 |
-| Coverage, lines and branches | at least 90% | 99.5% and 99.4% (tile), 98.6% and 98.7% (hub) | 031 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 96.7% and 90% (hub) | 031 |
-| Setup and hold slack, SS and FF, both modes, tile | not negative | +2.0 ps and +2.1 ps | 031 |
-| Setup and hold slack, SS and FF, both modes, hub | not negative | +0.5 ps and +4.0 ps | 031 |
-| Flat timing of both levels, setup and hold | not negative | setup +12 ps; hold -12 ps at FF inside the tiles (miss) | 031 |
-| Static IR drop, tile | at most 0.6% | 0.18% (func), 0.05% (shift) | 031 |
-| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.37% (shift) | 031 |
-| Power, broadcast compare and shift | none | 4.67 and 1.53 mW (tile), 41.5 and 13.0 mW (hub) | 031 |
-| Shift power, peak 2.5 ns window | none | 29.85 mW at test_ph0, 6.9% over the period's mean (88.0 mW if all tiles shared one phase) | 031 |
-| Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 031 |
-| Channels between and beside the tiles | at most 12 um | 11.88 um spine, 4.03 um beside | 031 (`make ci`) |
-| Placed cells, hub with eight tiles | about 204,000 | 136,870 placed, 162,887 final (33% under, see below) | 031 |
-| SLVT share | at most 35% | 0.9% (tile), 8.9% (hub) | 031 |
-| Chain balance, tile and top | within 5% | 0.1% and 0.6% | 031 |
-| Scan shift through the four channels | 0 bits wrong | 0 bits wrong in 4 channels of 12,524 to 12,507 shifts | 031 |
-| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS | 031 |
-| Sign-off of the hub | SIGNOFF PASS | SIGNOFF FAIL, 29 checks passed, `record` failed | 031 |
+| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 035, bench `test=workload` |
+| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 035, bench `test=unicast` |
+| Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists | 035 |
+| Coverage, lines and branches | at least 90% | 99.5% and 99.4% (tile), 98.6% and 98.7% (hub) | 035 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 96.7% and 90% (hub) | 035 |
+| Setup and hold slack, SS and FF, both modes, tile | not negative | +2.3 ps and +2.8 ps | 035 |
+| Setup and hold slack, SS and FF, both modes, hub | not negative | +4.4 ps and +4.6 ps | 035 |
+| Flat timing of both levels, setup and hold | not negative | setup +21 ps (func, SS), hold +5 ps (shift, FF) | 035 |
+| Static IR drop, tile | at most 0.6% | 0.19% (func), 0.04% (shift) | 035 |
+| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.32% (shift) | 035 |
+| Power, broadcast compare and shift | none | 4.65 and 1.52 mW (tile), 41.5 and 13.1 mW (hub) | 035 |
+| Shift power, peak 2.5 ns window | none | 29.60 mW at test_ph0, 6.5% over the period's mean (87.6 mW if all tiles shared one phase) | 035 |
+| Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 035 |
+| Channels between and beside the tiles | at most 12 um | 11.88 um spine, 4.03 um beside | 035 (`make ci`) |
+| Placed cells, hub with eight tiles | about 204,000 | 163,389 in the final netlists (20% under, see below) | 035 |
+| SLVT share | at most 35% | 0.6% (tile), 8.5% (hub) | 035 |
+| Chain balance, tile and top | within 5% | 0.1% and 0.6% | 035 (`make ci`) |
+| Scan shift through the four channels | 0 bits wrong | 0 bits wrong in 4 channels of 12,524 to 12,507 shifts | 035 |
+| Sign-off of the tile | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release` PASS | 035 |
+| Sign-off of the hub | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 035 |
 
 Open items and known weaknesses:
 
-- Flat timing misses hold at FF inside every tile, by 12 ps in func mode (36
-  ends) and 9 ps in shift mode (33 ends), on paths that leave the tile's
-  stream clock tree for its shift tree (func) or its APB tree (shift). The
-  tile alone passes them by 2 ps, and at the hub the slews at the tile's clock
-  pins and the derates on the separate trunks take about 14 ps more. A flow
-  hold margin on those paths (run 032) brought the misses to 1 ps but broke
-  the tile's stream input ports, so it was not kept.
-- The placed hub holds 136,870 cells, 33% under the 204,000 planned, since
-  the clock gates removed every tile's hold multiplexers and storage resets;
-  the FIFO depth is already at the top of its accepted range, and no logic is
-  added to reach a size.
+- The hub holds 163,389 cells with its tiles in the final netlists, 20% under
+  the 204,000 planned, since the clock gates removed every tile's hold
+  multiplexers and storage resets. The FIFO depth is already at the top of its
+  accepted range, and no logic is added to reach a size.
 - Surviving mutants with written arguments (run 029): the expected FIFO's
   refill term, a tile's clear wait term, the error flag's select term, the
   response FIFO's flush term and a bit of the sequencer's window edge
-  (argued equivalent), the shift clock mux's select in test mode (no scan path
-  in the RTL), and a slot load enable that shows only with a full expected
-  FIFO and no overflow, which the bench does not reach.
-- The tile's and hub's setup slack at sign-off is 2.0 ps and 0.5 ps, and
-  the stream input ports of the tile have a window of a few ps between setup
-  at SS and hold at FF.
+  (argued equivalent), and the shift clock mux's select in test mode (no scan
+  path in the RTL).
+- One hub mutant survives without a test or an argument: the load enable of
+  slot 0 of tile 0's expected FIFO held at 1. The bench run `test=expfull`
+  (run 034) fills that FIFO to its depth and catches the fault when every
+  slot carries it, but its full FIFO has the write pointer on slot 2 (48
+  pushes since the APPLY), so the sign-off's mutant, which changes slot 0
+  alone, survives in run 035. Filling the FIFO at every pointer position
+  would reach it.
+- The tile's setup and hold slack at sign-off are 2.3 ps and 2.8 ps. The
+  tile's stream input ports have a window of a few ps between setup at SS and
+  hold at FF, which the ECO stage sizes for (run 033).
+- In shift mode the APB domains run on the test phases, which stand still
+  while the stream reset holds the phase generator, so a power-up in shift
+  mode does not reset them (read from the RTL, run 034). Scan loads every
+  register of those domains, and func mode resets them again.
 - The hub's timing views carry no arc on `test_ph0_out`, a clock made
   inside the hub; the chip top must declare it as a generated clock.
 - The sign-off's DRC deck judges a sample of each die's windows.
-- CI took 34 minutes in a clean clone, over the 20 minutes aimed at.
+- The bench repeats a seven-line block that frees the fail bits after an
+  overflow in two runs.
 
 ## RTL freeze
 
