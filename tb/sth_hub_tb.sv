@@ -1810,12 +1810,16 @@ module sth_hub_tb;
 
     // The second pattern starts 24 cycles after the first one's last word and is pushed whole before the
     // capture window ends, so every FIFO of each tile holds 24 vectors, its depth, for about 50 cycles with no
-    // push. Its compares must still meet their own E and M words.
-    send_scan_broadcast(24);
-    gap_free = 1;
-    push_idle(20);
-    send_scan_broadcast(24);
-    gap_free = 0;
+    // push. Its compares must still meet their own E and M words. Each pair moves the write pointer of the full
+    // FIFO on by 48 of its 23 slots, so 23 pairs find it full on every slot.
+    for (int pair = 0; pair < 23; pair++) begin
+      send_scan_broadcast(24);
+      gap_free = 1;
+      push_idle(20);
+      send_scan_broadcast(24);
+      gap_free = 0;
+      wait_quiet();
+    end
     expected = status_word(4'b0000, 1, 0, 0, 0, 8'h00, 8'hFF, 0);
     final_status(expected);
     for (int n = 0; n < TILES; n++) begin
