@@ -474,10 +474,11 @@ Testbench runs
        cycle short, which sets the gap cause, then sixteen cycles short, so
        that vectors wait in the stimulus FIFO through the patterns after it
    * - ``test=expfull``
-     - a pattern pushed whole inside the capture window of the one before,
-       so that every FIFO holds 24 vectors for some cycles with no push, which
-       must end with the gap cause and no fail, and then the same with one
-       vector more, which sets the overflow cause
+     - 23 pairs of patterns, each second one pushed whole inside the
+       capture window of the first, so that every FIFO holds 24 vectors for
+       some cycles with no push, once with its write pointer on each slot;
+       the run must end with the gap cause and no fail, and then the same
+       timing with one vector more sets the overflow cause
    * - ``test=lastfail``
      - a miscompare only in the last shift of the last pattern at T7, seen in
        the final status with pending clear

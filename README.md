@@ -20,13 +20,15 @@ integration in [doc/integration.rst](doc/integration.rst).
 
 Release 1.1 is the commit that carries this README. It builds the design of
 commit c3fba87, on which run 035 ran; the commits after it add the run
-records, layout pictures and documents. Both levels are built from the
-clock-gated RTL (see [RTL freeze](#rtl-freeze)) to GDS, abstracts and timing
-views by `make`, and `make signoff` was run in one call from a clean clone
-with an empty build folder (run 035). In that run the hub's whole sign-off,
-which waited behind the shift power runs, was started by hand with its rule's
-own commands on the same build, and the own checks that follow it in the rule
-were run by hand in the same way.
+records, layout pictures and documents, and extend the bench run
+`test=expfull` (run 036), which run 035's whole sign-offs ran in its shorter
+form. Both levels are built from the clock-gated RTL (see [RTL
+freeze](#rtl-freeze)) to GDS, abstracts and timing views by `make`, and `make
+signoff` was run in one call from a clean clone with an empty build folder
+(run 035). In that run the hub's whole sign-off, which waited behind the shift
+power runs, was started by hand with its rule's own commands on the same
+build, and the own checks that follow it in the rule were run by hand in the
+same way.
 
 Signed off: both levels. In run 035 the tile's whole sign-off ended in
 SIGNOFF PASS (28 checks) and the hub's in SIGNOFF PASS (30 checks), each with
@@ -50,7 +52,7 @@ Figures from run 035 (commit c3fba87) unless the row names another run.
 | Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 035, bench `test=unicast` |
 | Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists | 035 |
 | Coverage, lines and branches | at least 90% | 99.5% and 99.4% (tile), 98.6% and 98.7% (hub) | 035 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 96.7% and 90% (hub) | 035 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 96.7% and 90% (hub); hub 100% and 90% with the bench of run 036 | 035, 036 |
 | Setup and hold slack, SS and FF, both modes, tile | not negative | +2.3 ps and +2.8 ps | 035 |
 | Setup and hold slack, SS and FF, both modes, hub | not negative | +4.4 ps and +4.6 ps | 035 |
 | Flat timing of both levels, setup and hold | not negative | setup +21 ps (func, SS), hold +5 ps (shift, FF) | 035 |
@@ -78,13 +80,11 @@ Open items and known weaknesses:
   response FIFO's flush term and a bit of the sequencer's window edge
   (argued equivalent), and the shift clock mux's select in test mode (no scan
   path in the RTL).
-- One hub mutant survives without a test or an argument: the load enable of
-  slot 0 of tile 0's expected FIFO held at 1. The bench run `test=expfull`
-  (run 034) fills that FIFO to its depth and catches the fault when every
-  slot carries it, but its full FIFO has the write pointer on slot 2 (48
-  pushes since the APPLY), so the sign-off's mutant, which changes slot 0
-  alone, survives in run 035. Filling the FIFO at every pointer position
-  would reach it.
+- The hub mutant that survived run 035 without a test (the load enable of
+  slot 0 of tile 0's expected FIFO held at 1) is caught by the extended
+  bench run `test=expfull`, which fills that FIFO with its write pointer on
+  every slot. The hub's mutant check run alone on it catches 30 of 30 (run
+  036); no whole sign-off has run it yet.
 - The tile's setup and hold slack at sign-off are 2.3 ps and 2.8 ps. The
   tile's stream input ports have a window of a few ps between setup at SS and
   hold at FF, which the ECO stage sizes for (run 033).
