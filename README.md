@@ -39,8 +39,8 @@ The flat timing of both levels passes in both modes at SS and FF, and the
 project's own checks pass on the final netlists. Every run that decided
 something is recorded in [runs/](runs/), and nothing stands in
 [signoff/pending](signoff/pending). CI (`make ci`) passed 12 of 12 steps in
-19 minutes in a clean clone of commit c3fba87, with 4 threads a run and
-sign-off runs beside it on the same machine.
+18 minutes in a clean clone of commit 8f1c0ae, with 4 threads a run (19
+minutes on c3fba87, with sign-off runs beside it).
 
 ## Targets and results
 
