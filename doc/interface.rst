@@ -366,7 +366,8 @@ Tile registers
      - R, stream
      - 0
      - [0] fail, [1] error, [2] pending, [3] loaded since the last apply,
-       [13:8] error causes (doc/plan.rst)
+       [4] first-fail record held (ECO 1), [13:8] error causes
+       (doc/plan.rst)
    * - 0x44
      - FAIL
      - R, stream
@@ -376,14 +377,36 @@ Tile registers
      - CLEAR
      - W, stream
      -
-     - [0] = 1 clears the fail vector and the error causes
+     - [0] = 1 clears the fail vector and the error causes, and from ECO 1
+       the first-fail record
+   * - 0x4C
+     - FIRST_AT (ECO 1)
+     - R, stream
+     - 0
+     - [15:0] pattern number p and [31:16] shift number s of the first fail;
+       0 while no record is held
+   * - 0x50
+     - FIRST_MISS (ECO 1)
+     - R, stream
+     - 0
+     - masked mismatch vector of the first fail, bit i for compactor output i;
+       0 while no record is held
 
 Settings (access "setting") are APB-domain registers that reach the stream
 domain only at an APPLY header. Stream-domain values (access "stream") are
 read through a two-stage synchronizer for each bit, so a read shows the
 stream domain as it was up to three clk_apb cycles earlier. Each sticky bit
 only rises between clears, so every bit read is one that the stream domain
-held.
+held. A write to a read-only register (STATUS, FAIL, FIRST_AT, FIRST_MISS)
+completes normally and changes nothing.
+
+FIRST_AT and FIRST_MISS (ECO 1) are read behind the synchronized held flag
+of STATUS bit 4 and never return part of a record (doc/plan.rst, First-fail
+record). Software reads STATUS first and, when bit 4 is 1, reads FIRST_AT
+and FIRST_MISS, which stay unchanged until the next CLEAR or stream reset.
+The pattern number p counts patterns of L shifts since the last APPLY or
+stream reset from 0 and stops at 65535. The shift number s counts from 0 to
+L - 1 within the pattern. Both belong to the response that was compared.
 
 Refusals
 ~~~~~~~~
@@ -448,6 +471,31 @@ Where requests meet
    * - ``rst_strm_n`` falls
      - ``clus_scan_en`` and ``clus_capture`` go low at once and stay low
        until a clk_shift edge after the release.
+   * - A CLEAR and a first fail in the same clk_strm cycle (ECO 1)
+     - The record is emptied and takes that fail, so after the CLEAR it
+       holds the fail of the CLEAR's cycle.
+   * - A CLEAR while a record is held and no fail in its cycle (ECO 1)
+     - The record is emptied. The next failing compare is taken.
+   * - A fail in the first clk_strm cycle after a CLEAR, or the first
+       failing compare after ``rst_strm_n`` rises (ECO 1)
+     - Taken as a first fail.
+   * - Later fails while a record is held (ECO 1)
+     - Set fail vector bits as before; the record is unchanged.
+   * - APPLY packet or DRAIN packet while a record is held (ECO 1)
+     - The record is unchanged. An APPLY restarts the position at p = 0,
+       s = 0; a compare in the APPLY's own cycle keeps its old position.
+   * - ``rst_strm_n`` alone while a record is held (ECO 1)
+     - The record is emptied and the position restarts. Record reads end
+       with PSLVERR while the hub shows stream reset, as for STATUS and FAIL.
+   * - ``rst_apb_n`` alone while a record is held (ECO 1)
+     - The record is kept. Reads after the APB reset show it once the
+       status synchronizer has refilled.
+   * - A read of FIRST_AT or FIRST_MISS while a record is being taken
+       (ECO 1)
+     - Returns 0 (STATUS bit 4 still 0) or the new record, never part of
+       one.
+   * - Pattern number reaches 65535 (ECO 1)
+     - It stays at 65535; s still counts 0 to L - 1.
 
 Testbench runs
 --------------
@@ -482,20 +530,33 @@ Testbench runs
    * - ``test=lastfail``
      - a miscompare only in the last shift of the last pattern at T7, seen in
        the final status with pending clear
+   * - ``test=firstfail`` (ECO 1, in place of ``test=lastfail``)
+     - the checks of ``test=lastfail``, with T7's record at the last shift of
+       the last pattern; a first fail at a chosen pattern and shift, after
+       mismatches on masked outputs that take no record; a second fail that
+       leaves the record unchanged; an APPLY and a DRAIN with a record held;
+       a CLEAR in the cycle of a fail, and a fail in the first cycle after a
+       CLEAR; the pattern number at 65535; reads of FIRST_AT and FIRST_MISS
+       in every clk_apb cycle while a record is taken, each 0 or the whole
+       record
    * - ``test=apply``
      - a table apply while packets are in flight, with fields swapped between
        a north and a south tile; every cluster checked; an APPLY packet inside
        a capture window, which ends the window
    * - ``test=strmreset``
      - stream reset in mid-traffic; cluster controls low during reset; an
-       access and a packet in the first cycles after it ends
+       access and a packet in the first cycles after it ends; from ECO 1 a
+       held record is emptied, and the first fail after the release is taken
+       at p = 0
    * - ``test=apbreset``
      - APB reset in mid-traffic; the stream goes on; an access in the first
-       cycle after it ends
+       cycle after it ends; from ECO 1 a held record is kept through the APB
+       reset and read after it
    * - ``test=crc``
      - a CRC error and a truncated packet, seen in the status slot and STATUS
    * - ``test=regs``
-     - register map, reset values, refusals and the read OR bus
+     - register map, reset values, refusals and the read OR bus; from ECO 1
+       FIRST_AT and FIRST_MISS read 0 after reset and ignore writes
    * - ``test=shift``
      - shift mode with 400 MHz clk_test and random ``test_si``; cluster
        clocks low and controls idle; ``test_ph0_out`` at 100 MHz; the stream

@@ -321,6 +321,79 @@ assembled, or a shift or compare is in the pipeline. Disabled tiles take no
 fields, make no shifts, keep ``clus_shift_clk`` low and ``clus_scan_en`` and
 ``clus_capture`` low, and set no error cause.
 
+First-fail record (ECO 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+ECO 1 adds a first-fail record to every tile, so that a failing die can be
+located from the tile registers and not only from the sticky fail vector.
+Release 1.1 has no record, and reads of its offsets end with PSLVERR.
+
+The compare stage keeps the position of the response that it compares: a
+shift number s, from 0 to L - 1, and a pattern number p, both 0 after a
+stream reset and after each accepted APPLY header. Every shift advances the
+position when its response reaches the compare stage, whether or not a fail
+is found. After s = L - 1, s returns to 0 and p rises by one. p stops at
+65535 and stays there until the next APPLY or stream reset. The position is
+therefore that of the compared response, counted in shifts since the last
+APPLY, and not that of a later shift that may be in flight at the time of the
+compare. A compare in the cycle of an APPLY header's load is taken at its
+position before the APPLY.
+
+The record holds p, s and the compare's masked mismatch vector, (R xor E) and
+not M, which is the set of bits that the compare adds to the fail vector.
+
+- The record is taken at the first compare whose masked mismatch is not
+  zero while the record is empty. A mismatch on masked outputs alone takes
+  no record.
+- Once taken, the record stays unchanged through later fails, APPLY and
+  DRAIN packets and errors, until a CLEAR or a stream reset empties it.
+- A CLEAR empties the record before the compare of its own clk_strm cycle
+  is judged, so a compare that fails in the cycle of a CLEAR is taken as the
+  new record. This is the rule of the fail vector, where a new fail in the
+  cycle of a clear stays set.
+- A fail in the first cycle after a CLEAR, or in the first compare after the
+  stream domain leaves reset, is taken like any other first fail.
+- A stream reset empties the record and restarts the position. An APB reset
+  leaves both as they are.
+
+STATUS bit 4 is 1 while a record is held. FIRST_AT gives p and s, and
+FIRST_MISS the mismatch vector (doc/interface.rst). Both read 0 while no
+record is held.
+
+The held flag reaches clk_apb as one more bit of the status synchronizer,
+so STATUS bit 4 follows the same two-stage synchronizer as the other status
+bits. The record's 64 bits are not synchronized. The APB read data register
+takes them through the read select only while the synchronized held flag is
+1, and takes 0 otherwise. The record's fields change only at the edge that
+takes a record, and a flag raised at that edge reaches the read select no
+earlier than one whole clk_apb cycle later, so a read samples settled fields.
+A CLEAR changes the fields only while its CLEAR write is still waiting for the
+stream domain, when the APB slave takes no other access, and the stream
+domain returns its acknowledge one clk_strm cycle after the record is
+emptied or taken again. A stream reset clears the held flag but leaves the
+fields as they are. A read therefore returns either no record (0) or the
+whole of one record, never a mix of two records or of a record being
+written. A read whose setup phase ends while a record is being taken
+returns either 0, with STATUS bit 4 still 0, or the new record. A stream
+reset must stay asserted for at least three clk_apb cycles (30 ns), so that
+the synchronized flag shows the empty record before the first compare after
+the release can take a new one.
+
+Timing. The take enable is the OR of the 32-bit masked mismatch, which the
+sticky fail flag already computes in the compare cycle, gated by the held
+flag and the CLEAR. The record's fields are loaded through their own clock
+gate, whose enable is this take. The shift number is compared with L - 1 one
+cycle ahead of the next compare, as the sequencer does with its own shift
+count, since compares come at most once every four clk_strm cycles. The
+wires from the record to the APB read data register are bounded to one
+stream cycle, as the other stream-to-APB crossings are.
+
+Scan. Every new register is a scan flop in one of the tile's eight chains,
+placed in the chain beside its nearest scan flop, and the chains stay within
+5% of each other. The record's fields have no reset, as they are read only
+behind the held flag. The held flag, the position and the synchronizer stages
+reset with their domains.
+
 FIFO depth
 ~~~~~~~~~~
 
@@ -388,6 +461,17 @@ order as the others.
      - 1
      - 280
      - an accepted APPLY header, or stream reset
+   * - tile, compare position (ECO 1)
+     - clk_strm
+     - 1
+     - 32
+     - a shift reaches the compare stage, an accepted APPLY header, or stream
+       reset
+   * - tile, first-fail record fields (ECO 1)
+     - clk_strm
+     - 1
+     - 64
+     - a record is taken
    * - tile, APB settings (pattern, capture, eight mask words)
      - clk_apb
      - 10
@@ -562,12 +646,17 @@ Stream reset alone
    cycles after ``rst_strm_n`` rises is ignored; from the third cycle words are
    taken. The APB settings of the tiles and the hub are kept. An apply that was
    pending starts again after the release, because the request is a level.
+   From ECO 1 it also empties each tile's first-fail record and restarts its
+   compare position.
 
 APB reset alone
    Clears the APB-domain registers: the slot table, hub mode, tile settings
    and the APB side of the handshakes. The stream keeps running with the last
    applied table and working copies. A table already copied to ``cfg_*``
-   stays armed and is loaded by the next APPLY packet.
+   stays armed and is loaded by the next APPLY packet. From ECO 1 the
+   first-fail records are kept. The tiles' status synchronizers restart from
+   0, so STATUS, FAIL, FIRST_AT and FIRST_MISS may read 0 until they have
+   refilled, two clk_apb cycles after the APB domain's synchronizer releases.
 
 A port takes no transfer while the logic behind it is in reset. The stream
 input is ignored during stream reset. From the first clk_apb edge after
@@ -800,6 +889,30 @@ from the gated netlist and frozen with it, and the floorplan check
      - 476.23 x 130.36
      - 472.23 x 128.52
      - 55.7% of the west column placed
+
+ECO 1
+-----
+
+Release 1.1 (both levels signed off in run 035) is frozen. ECO 1 adds the
+first-fail record to the tile as a functional change of that release, and
+leaves release 1.1 buildable as it stands.
+
+- The RTL, model and testbench changes are one patch, eco/first_fail.patch,
+  which make applies to a copy of the sources under build/eco/src. Every
+  check of the ECO reads the copy.
+- The tile's layout ECO is a script on release 1.1's routed tile database.
+  It synthesizes the patched RTL, copies the fan-in cones of the new and
+  changed registers into the database by register name, removes the gates
+  that no longer drive anything, places the new cells with every other cell
+  locked, clocks the new flops from the existing tree (the record fields and
+  the position behind their own ``sth_icg``), stitches them into the chains,
+  routes the changed nets, fills, and repairs timing as its last step.
+- The tile's pins and outline do not change, so the hub keeps its netlist,
+  placement and routing. It takes the ECO tile's views and GDS and is timed
+  again with them.
+- Each changed level has its own sign-off configuration with the same
+  limits, a frozen table that compares its layout with release 1.1's, and
+  goals for the size of the change.
 
 Verification
 ------------
