@@ -360,9 +360,9 @@ STATUS bit 4 is 1 while a record is held. FIRST_AT gives p and s, and
 FIRST_MISS the mismatch vector (doc/interface.rst). Both read 0 while no
 record is held.
 
-The held flag reaches clk_apb as one more bit of the status synchronizer,
-so STATUS bit 4 follows the same two-stage synchronizer as the other status
-bits. The record's 64 bits are not synchronized. The APB read data register
+The held flag reaches clk_apb through a two-stage synchronizer of its own,
+as each other status bit does, and STATUS bit 4 and the read select both
+take its output. The record's 64 bits are not synchronized. The APB read data register
 takes them through the read select only while the synchronized held flag is
 1, and takes 0 otherwise. The record's fields change only at the edge that
 takes a record, and a flag raised at that edge reaches the read select no
