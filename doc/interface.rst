@@ -393,8 +393,9 @@ Tile registers
        0 while no record is held
 
 Settings (access "setting") are APB-domain registers that reach the stream
-domain only at an APPLY header. Stream-domain values (access "stream") are
-read through a two-stage synchronizer for each bit, so a read shows the
+domain only at an APPLY header. Stream-domain values (access "stream") other
+than FIRST_AT and FIRST_MISS are read through a two-stage synchronizer for
+each bit, so a read shows the
 stream domain as it was up to three clk_apb cycles earlier. Each sticky bit
 only rises between clears, so every bit read is one that the stream domain
 held. A write to a read-only register (STATUS, FAIL, FIRST_AT, FIRST_MISS)
@@ -486,10 +487,12 @@ Where requests meet
        s = 0; a compare in the APPLY's own cycle keeps its old position.
    * - ``rst_strm_n`` alone while a record is held (ECO 1)
      - The record is emptied and the position restarts. Record reads end
-       with PSLVERR while the hub shows stream reset, as for STATUS and FAIL.
+       with PSLVERR while the tile's own synchronizer of ``rst_strm_n`` shows
+       reset, and read 0 once it does not (doc/plan.rst, Resets).
    * - ``rst_apb_n`` alone while a record is held (ECO 1)
-     - The record is kept. Reads after the APB reset show it once the
-       status synchronizer has refilled.
+     - The record is kept. The first access after the reset may read
+       STATUS bit 4, FIRST_AT and FIRST_MISS as 0; every later one reads the
+       record.
    * - A read of FIRST_AT or FIRST_MISS while a record is being taken
        (ECO 1)
      - Returns 0 (STATUS bit 4 still 0) or the new record, never part of

@@ -341,6 +341,8 @@ position before the APPLY.
 
 The record holds p, s and the compare's masked mismatch vector, (R xor E) and
 not M, which is the set of bits that the compare adds to the fail vector.
+The shifts of pattern p unload the capture that follows pattern p - 1, so a
+fault that shows in the capture after pattern n is recorded with p = n + 1.
 
 - The record is taken at the first compare whose masked mismatch is not
   zero while the record is empty. A mismatch on masked outputs alone takes
@@ -368,20 +370,25 @@ takes them through the read select only while the synchronized held flag is
 takes a record, and a flag raised at that edge reaches the read select no
 earlier than one whole clk_apb cycle later, so a read samples settled fields.
 A CLEAR changes the fields only while its CLEAR write is still waiting for the
-stream domain, when the APB slave takes no other access, and the stream
-domain returns its acknowledge one clk_strm cycle after the record is
-emptied or taken again. A stream reset clears the held flag but leaves the
+stream domain, when the APB slave takes no other access. The clear's
+acknowledge leaves the stream domain at the edge that empties the record or
+takes it again, through a synchronizer of its own, so the held flag's
+synchronizer can show the change one clk_apb cycle after the CLEAR write
+completes. The hub's request and response registers put at least two more
+clk_apb cycles between that completion and the next access at the tile. A stream reset clears the held flag but leaves the
 fields as they are. A read therefore returns either no record (0) or the
 whole of one record, never a mix of two records or of a record being
 written. A read whose setup phase ends while a record is being taken
-returns either 0, with STATUS bit 4 still 0, or the new record. A stream
-reset must stay asserted for at least three clk_apb cycles (30 ns), so that
-the synchronized flag shows the empty record before the first compare after
-the release can take a new one.
+returns either 0, with STATUS bit 4 still 0, or the new record. After a
+stream reset no new record can be taken for about 20 clk_strm cycles, since
+the tile is disabled until an APPLY header loads its entry and a vector then
+needs the slot unit, the FIFO and the shift pipeline before its compare, so
+the held flag stays low for long enough to be sampled on clk_apb, however
+short the reset.
 
-Timing. The take enable is the OR of the 32-bit masked mismatch, which the
-sticky fail flag already computes in the compare cycle, gated by the held
-flag and the CLEAR. The record's fields are loaded through their own clock
+Timing. The take enable is a new 32-input OR of the masked mismatch, in the
+compare cycle, gated by the held flag and the CLEAR. It is about eight gates
+deep, as the OR of the sticky fail flag beside it. The record's fields are loaded through their own clock
 gate, whose enable is this take. The shift number is compared with L - 1 one
 cycle ahead of the next compare, as the sequencer does with its own shift
 count, since compares come at most once every four clk_strm cycles. The
@@ -655,8 +662,10 @@ APB reset alone
    applied table and working copies. A table already copied to ``cfg_*``
    stays armed and is loaded by the next APPLY packet. From ECO 1 the
    first-fail records are kept. The tiles' status synchronizers restart from
-   0, so STATUS, FAIL, FIRST_AT and FIRST_MISS may read 0 until they have
-   refilled, two clk_apb cycles after the APB domain's synchronizer releases.
+   0, and the hub and each tile release their APB resets through
+   synchronizers of their own, so the first access after ``rst_apb_n`` rises
+   may read STATUS, FAIL, FIRST_AT and FIRST_MISS as 0. Every later access
+   reads the values that the stream domain holds.
 
 A port takes no transfer while the logic behind it is in reset. The stream
 input is ignored during stream reset. From the first clk_apb edge after
@@ -667,6 +676,11 @@ completes normally. The hub judges every access to stream-domain state (hub STAT
 CLEAR and APPLY, tile STATUS, FAIL and CLEAR) at the clk_apb edge that ends
 its setup phase, by its own two-stage synchronizer of ``rst_strm_n`` on
 clk_apb. While that synchronizer shows reset, the access ends with PSLVERR.
+The hub does not decode the record offsets of ECO 1 (FIRST_AT and
+FIRST_MISS), so the tile alone judges them, by its own synchronizer of
+``rst_strm_n``. A record read can therefore complete in a cycle in which the
+hub would refuse STATUS, and then reads 0, because a stream reset empties the
+record.
 An access whose setup phase is the first clk_apb cycle after ``rst_strm_n``
 rises therefore ends with PSLVERR, and one that starts a cycle later or after
 ends normally. A CLEAR write that is still waiting for the stream domain when
