@@ -1,3 +1,3 @@
-# each tile at the power of its own sign-off run on broadcast compare (tile run 028)
+# each tile at the power of its own sign-off run on broadcast compare (tile run 035)
 [power]
-macro_mw.sth_tile = 4.672
+macro_mw.sth_tile = 4.648

@@ -33,9 +33,9 @@ $(HUB)/synth.v: $(HUB_SYNTH_RTL) $(TILE)/views/sth_tile_SS.lib constraints/sth_h
 hub-floorplan: $(HUB)/floorplan.odb
 
 $(HUB)/floorplan.odb: $(HUB)/synth.v $(HUB_TILE_VIEWS) flow/sth_hub/floorplan.tcl flow/sth_hub/taps.tcl \
-  flow/sth_hub/pdn.tcl flow/check_bumps.py signoff/sth_hub.toml $(HUB_FLOW) $(HUB_SDC)
+  flow/sth_hub/pdn.tcl flow/check_bumps.py signoff/sth_hub.bumps.toml $(HUB_FLOW) $(HUB_SDC)
 	$(LAYOUT) -log $(HUB)/floorplan.log flow/sth_hub/floorplan.tcl > /dev/null || { tail -n 30 $(HUB)/floorplan.log; exit 1; }
-	python3 flow/check_bumps.py $(HUB)/bump_sources.toml signoff/sth_hub.toml || { rm -f $@; exit 1; }
+	python3 flow/check_bumps.py $(HUB)/bump_sources.toml signoff/sth_hub.bumps.toml || { rm -f $@; exit 1; }
 
 # hub: port buffers, placement, chains and repairs
 hub-place: $(HUB)/place.odb
@@ -115,7 +115,7 @@ signoff-hub-early: $(HUB)/place.odb
 	signoff run signoff/sth_hub.toml --early $(HUB)/place.def --out $(BUILD)/signoff-hub-early
 
 # whole sign-off of the routed hub, both modes, with each workload's power as its own variant
-signoff-hub: $(HUB)/final.gds $(HUB)/synth.v
+signoff-hub: $(HUB)/final.gds $(HUB)/synth.v tile-power
 	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-hub
 	signoff run signoff/sth_hub.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift --only power,ir \
 	  --out $(BUILD)/signoff-hub-shift

@@ -1,0 +1,1 @@
+s/^macro_mw.sth_tile = .*/macro_mw.sth_tile = 4.672/
