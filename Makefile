@@ -22,7 +22,7 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO_$(vt)_SS_nldm_211120.lib
 
 BENCH_RUNS := workload unicast unequal capgap expfull lastfail apply strmreset apbreset crc regs shift
 
-.PHONY: all ci lint bench synth floorplan place tile clock route eco final gds views equivalence pictures signoff-ld signoff-early \
+.PHONY: all ci lint bench synth floorplan place tile clock route tile-eco final gds views equivalence pictures signoff-ld signoff-early \
   signoff-tile handoff signoff clean
 .DELETE_ON_ERROR:
 
@@ -78,7 +78,7 @@ $(TILE)/route.odb: $(TILE)/clock.odb flow/sth_tile/route.tcl $(TILE_FLOW) $(TILE
 	$(LAYOUT) -log $(TILE)/route.log flow/sth_tile/route.tcl > /dev/null || { tail -n 30 $(TILE)/route.log; exit 1; }
 
 # tile: the last near misses, each cell of their paths in its best size and threshold
-eco: $(TILE)/eco.odb
+tile-eco: $(TILE)/eco.odb
 
 $(TILE)/eco.odb: $(TILE)/route.odb flow/sth_tile/eco.tcl $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
 	$(LAYOUT) -log $(TILE)/eco.log flow/sth_tile/eco.tcl > /dev/null || { tail -n 30 $(TILE)/eco.log; exit 1; }
@@ -149,10 +149,25 @@ signoff-early: $(TILE)/place.odb
 
 # whole sign-off of the routed tile in both modes with the power of broadcast compare, then power and drop of
 # the scan shift
-signoff-tile: $(TILE)/final.gds $(TILE)/synth.v
+signoff-tile: $(BUILD)/signoff-tile.done
+
+$(BUILD)/signoff-tile.done: $(TILE)/final.gds $(TILE)/synth.v
 	signoff run signoff/sth_tile.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff-tile
 	signoff run signoff/sth_tile.toml -j $(SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift --only power,ir \
 	  --out $(BUILD)/signoff-tile-shift
+	touch $@
+
+# The hub's sign-off counts each tile at the power that the tile's own sign-off measured, which its power files
+# must give. A file that still holds an older figure must fail the comparison.
+TILE_POWER = $(BUILD)/signoff-tile/report.json=signoff/sth_hub.func.toml \
+  $(BUILD)/signoff-tile-shift/report.json=signoff/sth_hub.shift.toml
+tile-power: $(BUILD)/signoff-tile.done flow/check_tile_power.py tests/cases/tile_power_stale.sed
+	python3 flow/check_tile_power.py $(TILE_POWER)
+	@mkdir -p $(BUILD)/tile-power
+	sed -f tests/cases/tile_power_stale.sed signoff/sth_hub.func.toml > $(BUILD)/tile-power/sth_hub.func.toml
+	! python3 flow/check_tile_power.py $(BUILD)/signoff-tile/report.json=$(BUILD)/tile-power/sth_hub.func.toml \
+	  > $(BUILD)/tile-power/stale.log
+	cat $(BUILD)/tile-power/stale.log && grep -q 'FAIL .*sth_tile at 4.672 mW' $(BUILD)/tile-power/stale.log
 
 # hand-off views of both levels, from the final databases, with the chain descriptions traced from the final
 # netlists
@@ -171,17 +186,19 @@ handoff: views hub-views gds hub-gds
 	@ls $(HANDOFF)/sth_tile $(HANDOFF)/sth_hub
 	$(MAKE) --no-print-directory handoff-views handoff-views-bad-input
 
-# every level from its sources to GDS and its whole sign-off, then the project's own checks on the final netlists
-signoff: handoff signoff-tile signoff-hub flat-timing flat-timing-bad-input shift-windows shift-windows-bad-input
+# release 1.1: every level from its sources to GDS and its whole sign-off, then the project's own checks on the
+# final netlists; the shift windows, eight short sign-off runs, come after the hub's sign-off
+signoff-release-1.1: handoff signoff-tile
+	$(MAKE) --no-print-directory signoff-hub flat-timing flat-timing-bad-input
 	$(MAKE) --no-print-directory own-checks $(FINAL_CHECKS)
-	$(MAKE) --no-print-directory integration-figures integration-bad-input
+	$(MAKE) --no-print-directory shift-windows shift-windows-bad-input integration-figures integration-bad-input
 
 # continuous integration: each step is judged on its own, and a summary line closes the run. The function steps
 # (benches and mutants, from the RTL alone) run beside the layout steps, which go in order.
 CI := $(BUILD)/ci
 CI_LAYOUT_STEPS := lint tile-flow tile-equivalence tile-targets tile-early hub-flow hub-targets hub-early \
   targets-bad-input own-checks
-CI_FUNCTION_STEPS := tile-function hub-function
+CI_FUNCTION_STEPS := tile-function hub-function eco-lint eco-tile-function eco-hub-function
 CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 
 ci:
@@ -227,8 +244,8 @@ ci-targets-bad-input: tile hub
 	  > $(CI)/hub_die_taller.log
 	cat $(CI)/hub_die_taller.log && grep -q 'FAIL.*frozen outline' $(CI)/hub_die_taller.log
 	! python3 flow/check_targets.py tile $(TILE)/place.def tests/cases/tile_chains_unbalanced.tsv
-	sed -f tests/cases/bump_moved.sed signoff/sth_hub.toml > $(CI)/bump_moved.toml
-	! cmp -s signoff/sth_hub.toml $(CI)/bump_moved.toml
+	sed -f tests/cases/bump_moved.sed signoff/sth_hub.bumps.toml > $(CI)/bump_moved.toml
+	! cmp -s signoff/sth_hub.bumps.toml $(CI)/bump_moved.toml
 	! python3 flow/check_bumps.py $(HUB)/bump_sources.toml $(CI)/bump_moved.toml > $(CI)/bump_moved.log
 	cat $(CI)/bump_moved.log && grep -q 'FAIL bump sources of VDD' $(CI)/bump_moved.log
 
@@ -239,9 +256,17 @@ ci-tile-function:
 ci-hub-function:
 	signoff run signoff/sth_hub.toml --only lock,design,bench,mutants -j 4 --out $(CI)/signoff-hub-function
 
+# ECO 1: the patched copy's lint and bench at both levels
+ci-eco-lint: eco-lint
+ci-eco-tile-function: eco-src
+	signoff run signoff/sth_tile_eco1.toml --only lock,design,bench --out $(CI)/signoff-eco-tile-function
+ci-eco-hub-function: eco-src
+	signoff run signoff/sth_hub_eco1.toml --only lock,design,bench --out $(CI)/signoff-eco-hub-function
+
 clean:
 	rm -rf $(TILE) $(TILE_SCRATCH)
 
 -include flow/sth_hub/hub.mk
 -include dft/dft.mk
 -include checks/checks.mk
+-include eco/eco1.mk

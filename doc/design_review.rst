@@ -6,7 +6,9 @@ written. Each row gives a case that the plan failed, how severe it was, the fix
 that the specification (doc/plan.rst) now carries and the test or run that
 covers it. Rows R1 to R10 come from the first review and S1 to S5 from the
 second. Rows G1 to G7 come from a third review, of the clock gating added
-after the RTL freeze, held before its RTL was written.
+after the RTL freeze, held before its RTL was written. Rows E1 to E13 come
+from a review of ECO 1, the first-fail record, held on its specification
+before its RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -186,4 +188,102 @@ after the RTL freeze, held before its RTL was written.
      - Two flop counts were wrong (tile APB settings 280, hub request 46).
      - low
      - Corrected in the table.
+     - none needed
+   * - E1
+     - The hub decodes only the release's tile offsets 0x40 to 0x48, so it
+       passes a FIRST_AT read in the cycle after a stream reset ends, which
+       the tile's own synchronizer has already released. The read completed
+       with 0, where the specification asked for PSLVERR as for STATUS.
+     - medium
+     - FIRST_AT and FIRST_MISS are judged by the tile alone, by its own
+       synchronizer of ``rst_strm_n``, and read 0 once it releases, since a
+       stream reset empties the record. The hub's RTL stays as released.
+     - bench run ``test=strmreset`` (ECO 1)
+   * - E2
+     - The chains hold 772 and 773 flops, so one may grow by 40 at most.
+       Stitching each of the 100 new flops beside its nearest scan flop puts
+       most of them into the chains over the compare stage, 6.3% apart.
+     - medium
+     - The new flops are shared evenly over the eight chains in the order of
+       their strips, 12 or 13 each.
+     - floorplan and scan check and scan shift simulation on the ECO tile
+   * - E3
+     - The record's gate, an ICGx1, drives 64 clock pins (about 31 fF) with a
+       270 ps edge at TT, against a 60 ps limit, and timing repair leaves
+       clock nets alone.
+     - medium
+     - The layout ECO sizes the new gates by their banks as the clock step
+       does (ICGx8DC for 64 flops, ICGx5 for 32).
+     - sign-off ``clocks`` and ``electrical`` of the ECO tile
+   * - E4
+     - From the ports a bench cannot tell in which clk_strm cycle a CLEAR
+       acts, so a run that only checks the record after a CLEAR passes
+       whether the same-cycle fail is taken or not.
+     - medium
+     - Consecutive compares fail on different single bits, so FAIL and the
+       record show which compares came at or after the clear, and the
+       CLEAR is swept over several clk_strm offsets.
+     - bench run ``test=firstfail``
+   * - E5
+     - The pattern number reaches 65535 only after 65,535 patterns of at
+       least 20 cycles, 1.31 ms, about 210 s of simulation, against 40 s for
+       all runs together.
+     - medium
+     - See the run record of ECO 1 for how saturation is tested.
+     - run record of ECO 1
+   * - E6
+     - A read cannot be made in every clk_apb cycle, since an access takes
+       at least five, and in RTL simulation the fields change in no time,
+       so no run can show a torn read.
+     - low
+     - The run sweeps the read's start around the take and expects 0 or the
+       whole record. Tearing is excluded by the crossing scheme and the
+       one-cycle bound on the record's wires.
+     - bench run ``test=firstfail``; sign-off ``crossings`` and ``slack``
+   * - E7
+     - No run covered a compare in the cycle of an APPLY or a pattern length
+       changed by an APPLY; a record of (0, 0) would pass.
+     - low
+     - Both cases are added to the run.
+     - bench run ``test=firstfail``
+   * - E8
+     - The tile's crossing list names no scheme for the held flag and the
+       record's fields, so ``crossings`` would fail.
+     - low
+     - The ECO tile's configuration lists the flag as a synchronizer and the
+       fields as qualified by it.
+     - sign-off ``crossings`` of the ECO tile
+   * - E9
+     - The take enable was said to reuse the OR of the sticky fail flag,
+       which ORs the fail vector and not the mismatch alone.
+     - low
+     - Corrected: a new 32-input OR, about eight gates deep.
+     - sign-off ``slack`` of the ECO tile
+   * - E10
+     - The clear's acknowledge was said to leave one cycle after the
+       record empties; the released handshake raises it at the same edge.
+     - low
+     - The specification describes the handshake as built. The next access
+       reaches the tile at least two clk_apb cycles after the CLEAR ends.
+     - bench run ``test=firstfail``
+   * - E11
+     - A 30 ns minimum stream reset was asked for that the design does not
+       need.
+     - low
+     - Dropped. After a stream reset no record can be taken for about 20
+       cycles, since the tile is disabled until an APPLY.
+     - bench run ``test=strmreset``
+   * - E12
+     - The hub and the tile release their APB resets through separate
+       synchronizers, so the first access after ``rst_apb_n`` may find the
+       tile's status synchronizer not yet refilled.
+     - low
+     - The first access after an APB reset may read STATUS, FAIL and the
+       record as 0; every later access reads the held values.
+     - bench run ``test=apbreset``
+   * - E13
+     - The shifts of pattern p unload the capture after pattern p - 1,
+       which the specification did not say.
+     - low
+     - Stated with FIRST_AT.
      - none needed

@@ -1,0 +1,148 @@
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_TILE := $(ECO)/tile
+ECO_HUB := $(ECO)/hub
+ECO_ROOT := $(ECO)/root
+ECO_PATCH := eco/first_fail.patch
+ECO_BENCH_RUNS := workload unicast unequal capgap expfull firstfail apply strmreset apbreset crc regs shift
+
+# The release's own make rules, run in a root whose sources are the patched copy and whose build/tile and
+# build/hub are the ECO's folders. Products that the ECO makes in its own way, or keeps from the release, are
+# never remade there.
+ECO_KEPT := build/tile/synth.v build/tile/place.odb build/tile/route.odb build/hub/synth.v build/hub/place.odb \
+  build/hub/final.def
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(foreach file,$(ECO_KEPT),-o $(file))
+
+.PHONY: eco-src eco-lint eco-bench eco-synth eco-patch eco eco-equivalence eco-handoff signoff-eco-tile \
+  signoff-eco-hub eco-tile-power eco-own-checks eco-flat-timing eco-shift-windows eco-integration signoff
+
+# the sources: a copy of the release's RTL, model, bench and design files with the patch applied
+eco-src: $(ECO_SRC)/.patched
+
+$(ECO_SRC)/.patched: $(ECO_PATCH) eco/relocate.py $(wildcard rtl/*.sv model/* tb/*.sv tb/*.f tb/models/* designs/*.json)
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl model tb designs $(ECO_SRC)/
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	python3 eco/relocate.py $(ECO_SRC)
+	touch $@
+
+# the root for the release's rules, with build/eco reachable from it for the relocated design files
+$(ECO_ROOT)/.root: $(ECO_SRC)/.patched
+	rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)/build $(ECO_TILE) $(ECO_HUB)
+	for dir in flow constraints tools checks dft tests doc eco runs; do ln -s $(CURDIR)/$$dir $(ECO_ROOT)/$$dir; done
+	mkdir -p $(ECO_ROOT)/signoff
+	for file in signoff/*; do ln -s $(CURDIR)/$$file $(ECO_ROOT)/$$file; done
+	for mode in func shift; do ln -sfn $(CURDIR)/signoff/sth_hub_eco1.$$mode.toml $(ECO_ROOT)/signoff/sth_hub.$$mode.toml; done
+	for dir in rtl model tb designs; do ln -s $(CURDIR)/$(ECO_SRC)/$$dir $(ECO_ROOT)/$$dir; done
+	ln -s $(CURDIR)/$(ECO_TILE) $(ECO_ROOT)/build/tile
+	ln -s $(CURDIR)/$(ECO_HUB) $(ECO_ROOT)/build/hub
+	ln -s $(CURDIR)/$(ECO) $(ECO_ROOT)/build/eco
+	touch $@
+
+eco-lint: $(ECO_ROOT)/.root
+	$(ECO_MAKE) lint
+
+eco-bench: $(ECO_ROOT)/.root
+	$(ECO_MAKE) bench BENCH_RUNS="$(ECO_BENCH_RUNS)"
+
+# tile: the patched RTL synthesized as the release was
+ECO_TILE_RTL = $(call design_list,$(ECO_SRC)/designs/sth_tile.json,files)
+
+eco-synth: $(ECO_TILE)/synth.v
+
+$(ECO_TILE)/synth.v: $(ECO_SRC)/.patched constraints/sth_tile.func.sdc tools/synth.tcl
+	@mkdir -p $(@D)
+	rm -rf $(ECO_TILE)/stages
+	SYNTH_TOP=sth_tile SYNTH_FILES="$(ECO_TILE_RTL)" SYNTH_SDC=constraints/sth_tile.func.sdc SYNTH_OUT=$(ECO_TILE) \
+	  SYNTH_ASYNC_INPUTS="rst_strm_n rst_apb_n" $(SYNTHESIZE) > $(ECO_TILE)/synth.log 2>&1 || \
+	  { tail -n 30 $(ECO_TILE)/synth.log; exit 1; }
+
+# tile: the registers whose logic is new or changed, and the gates of their cones
+$(ECO_TILE)/patch.tcl: $(ECO_TILE)/synth.v $(TILE)/synth.v flow/eco_cones.py
+	python3 flow/eco_cones.py --old $(TILE)/synth.v --new $(ECO_TILE)/synth.v --out $@ \
+	  --lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --liberty $(SS_LIBS) \
+	  > $(ECO_TILE)/cones.log
+	@head -n 1 $(ECO_TILE)/cones.log
+
+# tile: the cones copied into the release's routed database, the dead gates removed, the new cells placed with
+# every old cell locked, clocked from the tree, stitched into the chains, repaired and routed
+eco-patch: $(ECO_TILE)/route.odb
+
+$(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/chains.tsv $(ECO_TILE)/patch.tcl flow/sth_tile/eco1_patch.tcl \
+  $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
+	ECO_BUILD=$(ECO_TILE) ECO_PATCH=$(ECO_TILE)/patch.tcl ECO_CHAINS=$(TILE)/chains.tsv \
+	  $(LAYOUT) -log $(ECO_TILE)/patch.log flow/sth_tile/eco1_patch.tcl > /dev/null || \
+	  { tail -n 30 $(ECO_TILE)/patch.log; exit 1; }
+	@grep '^eco: [0-9]' $(ECO_TILE)/patch.log
+
+# hub: the release's routed hub as it stands, with the ECO tile's views and GDS
+$(ECO_HUB)/.kept: $(HUB)/final.def $(HUB)/final.gds $(ECO_ROOT)/.root
+	@mkdir -p $(ECO_HUB)
+	for file in $(HUB)/*; do \
+	  name=$$(basename $$file); \
+	  case $$name in final.gds|views|img|stages|signoff*) continue;; esac; \
+	  ln -sfn $(CURDIR)/$$file $(ECO_HUB)/$$name; \
+	done
+	touch $@
+
+# the repair, fill, final checks, GDS and views of the tile, and the hub's GDS and views, by the release's rules
+eco: $(ECO)/.built
+
+$(ECO)/.built: $(ECO_TILE)/route.odb $(ECO_HUB)/.kept flow/sth_tile/eco.tcl flow/sth_tile/finish.tcl \
+  flow/sth_tile/views.tcl flow/sth_tile/gds.py flow/sth_hub/views.tcl flow/sth_hub/gds.py
+	$(ECO_MAKE) views gds hub-gds hub-views
+	touch $@
+
+eco-equivalence: $(ECO_TILE)/route.odb
+	$(ECO_MAKE) equivalence
+
+# whole sign-off of the ECO tile, then of the hub around it, each with the shift workload's power and drop
+ECO_SIGNOFF_JOBS := 8
+
+signoff-eco-tile: $(BUILD)/signoff-eco-tile.done
+
+$(BUILD)/signoff-eco-tile.done: $(ECO)/.built
+	signoff run signoff/sth_tile_eco1.toml -j $(ECO_SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-tile
+	signoff run signoff/sth_tile_eco1.toml -j $(ECO_SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift \
+	  --only power,ir --out $(BUILD)/signoff-eco-tile-shift
+	touch $@
+
+ECO_TILE_POWER = $(BUILD)/signoff-eco-tile/report.json=signoff/sth_hub_eco1.func.toml \
+  $(BUILD)/signoff-eco-tile-shift/report.json=signoff/sth_hub_eco1.shift.toml
+eco-tile-power: $(BUILD)/signoff-eco-tile.done flow/check_tile_power.py
+	python3 flow/check_tile_power.py $(ECO_TILE_POWER)
+
+signoff-eco-hub: $(BUILD)/signoff-eco-hub.done
+
+$(BUILD)/signoff-eco-hub.done: $(BUILD)/signoff-eco-tile.done eco-tile-power
+	signoff run signoff/sth_hub_eco1.toml -j $(ECO_SIGNOFF_JOBS) --out $(BUILD)/signoff-eco-hub
+	signoff run signoff/sth_hub_eco1.toml -j $(ECO_SIGNOFF_JOBS) -D power_mode=shift -D power_run=test=shift \
+	  --only power,ir --out $(BUILD)/signoff-eco-hub-shift
+	touch $@
+
+# the project's own checks on the ECO levels' final netlists, by the release's rules
+ECO_FINAL_CHECKS := TILE_NETLIST=build/tile/final.v HUB_NETLIST=build/hub/final.v DFT=build/dft-final \
+  CHECKS=build/checks-final
+
+eco-own-checks: $(ECO)/.built
+	$(ECO_MAKE) own-checks $(ECO_FINAL_CHECKS)
+
+eco-handoff: $(ECO)/.built
+	$(ECO_MAKE) handoff
+
+eco-flat-timing: $(ECO)/.built
+	$(ECO_MAKE) flat-timing flat-timing-bad-input
+
+eco-shift-windows: $(ECO)/.built
+	$(ECO_MAKE) shift-windows shift-windows-bad-input
+
+eco-integration: eco-handoff
+	$(ECO_MAKE) integration-figures integration-bad-input
+
+# Every level that ships, from the sources: release 1.1's databases, the ECO, the tile's sign-off beside the
+# hand-off and the own checks, the hub's sign-off, and last the shift windows, eight short sign-off runs.
+signoff:
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory signoff-eco-tile eco-handoff eco-own-checks eco-flat-timing
+	$(MAKE) --no-print-directory signoff-eco-hub
+	$(MAKE) --no-print-directory eco-shift-windows eco-integration
