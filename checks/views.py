@@ -139,6 +139,19 @@ def liberty_pins(path, top):
     return pins
 
 
+# the [[allow]] entries of a configuration and of the files it includes; an include named by a variable is a
+# workload's power file, which allows nothing
+def allowed_entries(path):
+    with open(path, "rb") as handle:
+        data = tomllib.load(handle)
+    entries = list(data.get("allow", []))
+    included = data.get("include", [])
+    for name in [included] if isinstance(included, str) else included:
+        if "$" not in name:
+            entries += allowed_entries(name)
+    return entries
+
+
 def mode_ports(sdc, ports, unread):
     with tempfile.NamedTemporaryFile("w", suffix=".ports") as port_file:
         port_file.write("".join(f"{name} {direction}\n" for name, direction in sorted(ports.items())))
@@ -231,9 +244,7 @@ def main():
     try:
         ports, unread = netlist_ports(options.netlist, options.top)
         if options.signoff:
-            with open(options.signoff, "rb") as handle:
-                allowed = tomllib.load(handle).get("allow", [])
-            for entry in allowed:
+            for entry in allowed_entries(options.signoff):
                 if entry.get("what") == "unread_input":
                     for pattern in entry["names"]:
                         pattern = pattern.replace("[", "[[]")

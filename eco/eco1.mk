@@ -8,13 +8,15 @@ ECO_BENCH_RUNS := workload unicast unequal capgap expfull firstfail apply strmre
 
 # The release's own make rules, run in a root whose sources are the patched copy and whose build/tile and
 # build/hub are the ECO's folders. Products that the ECO makes in its own way, or keeps from the release, are
-# never remade there.
+# never remade there. The ECO's eco.odb is left out of that list, so that a new one is taken up by the rules
+# after it, and the release's rule for it stays idle, since it depends on the kept route.odb and on scripts
+# older than the ECO's own result.
 ECO_KEPT := build/tile/synth.v build/tile/place.odb build/tile/route.odb build/hub/synth.v build/hub/place.odb \
   build/hub/final.def
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) -f $(CURDIR)/Makefile $(foreach file,$(ECO_KEPT),-o $(file))
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) $(foreach file,$(ECO_KEPT),-o $(file))
 
 .PHONY: eco-src eco-lint eco-bench eco-synth eco-patch eco eco-equivalence eco-handoff signoff-eco-tile \
-  signoff-eco-hub eco-tile-power eco-own-checks eco-flat-timing eco-shift-windows eco-integration signoff
+  signoff-eco-hub eco-tile-power eco-saturation eco-own-checks eco-flat-timing eco-shift-windows eco-integration signoff
 
 # the sources: a copy of the release's RTL, model, bench and design files with the patch applied
 eco-src: $(ECO_SRC)/.patched
@@ -26,17 +28,18 @@ $(ECO_SRC)/.patched: $(ECO_PATCH) eco/relocate.py $(wildcard rtl/*.sv model/* tb
 	python3 eco/relocate.py $(ECO_SRC)
 	touch $@
 
-# the root for the release's rules, with build/eco reachable from it for the relocated design files
+# the root for the release's rules, whose design files name the copy's sources from that root
 $(ECO_ROOT)/.root: $(ECO_SRC)/.patched
 	rm -rf $(ECO_ROOT) && mkdir -p $(ECO_ROOT)/build $(ECO_TILE) $(ECO_HUB)
-	for dir in flow constraints tools checks dft tests doc eco runs; do ln -s $(CURDIR)/$$dir $(ECO_ROOT)/$$dir; done
+	for dir in flow constraints tools checks dft tests doc eco runs Makefile; do ln -s $(CURDIR)/$$dir $(ECO_ROOT)/$$dir; done
 	mkdir -p $(ECO_ROOT)/signoff
 	for file in signoff/*; do ln -s $(CURDIR)/$$file $(ECO_ROOT)/$$file; done
 	for mode in func shift; do ln -sfn $(CURDIR)/signoff/sth_hub_eco1.$$mode.toml $(ECO_ROOT)/signoff/sth_hub.$$mode.toml; done
-	for dir in rtl model tb designs; do ln -s $(CURDIR)/$(ECO_SRC)/$$dir $(ECO_ROOT)/$$dir; done
+	for dir in rtl model tb; do ln -s $(CURDIR)/$(ECO_SRC)/$$dir $(ECO_ROOT)/$$dir; done
+	mkdir -p $(ECO_ROOT)/designs
+	for file in $(ECO_SRC)/designs/*.json; do sed 's#$(ECO_SRC)/##g' $$file > $(ECO_ROOT)/designs/$$(basename $$file); done
 	ln -s $(CURDIR)/$(ECO_TILE) $(ECO_ROOT)/build/tile
 	ln -s $(CURDIR)/$(ECO_HUB) $(ECO_ROOT)/build/hub
-	ln -s $(CURDIR)/$(ECO) $(ECO_ROOT)/build/eco
 	touch $@
 
 eco-lint: $(ECO_ROOT)/.root
@@ -74,6 +77,15 @@ $(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/chains.tsv $(ECO_TILE)/patch.tcl 
 	  $(LAYOUT) -log $(ECO_TILE)/patch.log flow/sth_tile/eco1_patch.tcl > /dev/null || \
 	  { tail -n 30 $(ECO_TILE)/patch.log; exit 1; }
 	@grep '^eco: [0-9]' $(ECO_TILE)/patch.log
+	python3 eco/frozen_table.py $(ECO_TILE)/removed.txt $(ECO_TILE)/frozen.toml
+	cmp -s $(ECO_TILE)/frozen.toml signoff/sth_tile_eco1.frozen.toml || \
+	  { echo "FAIL copy $(ECO_TILE)/frozen.toml into signoff/sth_tile_eco1.frozen.toml"; rm -f $@; exit 1; }
+
+# tile: the last repairs on extracted wires, of the new cells alone
+$(ECO_TILE)/eco.odb: $(ECO_TILE)/route.odb flow/sth_tile/eco1_repair.tcl $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
+	ECO_BUILD=$(ECO_TILE) ECO_START_CELLS=$(ECO_TILE)/start_cells.txt \
+	  $(LAYOUT) -log $(ECO_TILE)/eco.log flow/sth_tile/eco1_repair.tcl > /dev/null || \
+	  { tail -n 30 $(ECO_TILE)/eco.log; exit 1; }
 
 # hub: the release's routed hub as it stands, with the ECO tile's views and GDS
 $(ECO_HUB)/.kept: $(HUB)/final.def $(HUB)/final.gds $(ECO_ROOT)/.root
@@ -85,11 +97,20 @@ $(ECO_HUB)/.kept: $(HUB)/final.def $(HUB)/final.gds $(ECO_ROOT)/.root
 	done
 	touch $@
 
-# the repair, fill, final checks, GDS and views of the tile, and the hub's GDS and views, by the release's rules
+# tile: fill and final checks by the release's rule, then, as the last step, threshold swaps on the near misses
+# of the final database, which change no wire
+$(ECO)/.final: $(ECO_TILE)/eco.odb $(ECO_ROOT)/.root flow/sth_tile/finish.tcl flow/sth_tile/eco1_timing.tcl
+	$(ECO_MAKE) final
+	ECO_BUILD=$(ECO_TILE) $(LAYOUT) -log $(ECO_TILE)/timing.log flow/sth_tile/eco1_timing.tcl > /dev/null || \
+	  { tail -n 30 $(ECO_TILE)/timing.log; exit 1; }
+	@grep '^eco: [0-9]' $(ECO_TILE)/timing.log
+	touch $@
+
+# the GDS and views of the tile, and the hub's GDS and views, by the release's rules
 eco: $(ECO)/.built
 
-$(ECO)/.built: $(ECO_TILE)/route.odb $(ECO_HUB)/.kept flow/sth_tile/eco.tcl flow/sth_tile/finish.tcl \
-  flow/sth_tile/views.tcl flow/sth_tile/gds.py flow/sth_hub/views.tcl flow/sth_hub/gds.py
+$(ECO)/.built: $(ECO)/.final $(ECO_HUB)/.kept flow/sth_tile/views.tcl flow/sth_tile/gds.py flow/sth_hub/views.tcl \
+  flow/sth_hub/gds.py
 	$(ECO_MAKE) views gds hub-gds hub-views
 	touch $@
 
@@ -120,11 +141,26 @@ $(BUILD)/signoff-eco-hub.done: $(BUILD)/signoff-eco-tile.done eco-tile-power
 	  --only power,ir --out $(BUILD)/signoff-eco-hub-shift
 	touch $@
 
+# The bench cannot reach the top of the pattern count within its time (65,535 patterns, about 1.3 ms), so the
+# compare stage alone counts past it in the simulator. A copy that lets the count wrap must fail.
+ECO_SATURATION = $(SIMULATE) --top saturation_tb --seed 1 eco/saturation_tb.sv $(ECO_SRC)/rtl/sth_icg.sv \
+  tb/models/ICGx1_ASAP7_75t_R.sv
+
+eco-saturation: $(ECO_SRC)/.patched eco/saturation_tb.sv tests/cases/compare_position_wraps.sed
+	@mkdir -p $(ECO)/saturation
+	$(ECO_SATURATION) $(ECO_SRC)/rtl/sth_compare.sv > $(ECO)/saturation/run.log 2>&1 || true
+	tail -n 1 $(ECO)/saturation/run.log | grep -qx 'SATURATION PASS' || { tail -n 5 $(ECO)/saturation/run.log; exit 1; }
+	sed -f tests/cases/compare_position_wraps.sed $(ECO_SRC)/rtl/sth_compare.sv > $(ECO)/saturation/sth_compare.sv
+	! cmp -s $(ECO_SRC)/rtl/sth_compare.sv $(ECO)/saturation/sth_compare.sv
+	$(ECO_SATURATION) $(ECO)/saturation/sth_compare.sv > $(ECO)/saturation/wraps.log 2>&1 || true
+	cat $(ECO)/saturation/wraps.log | grep SATURATION && grep -q 'SATURATION FAIL at the top' $(ECO)/saturation/wraps.log
+
 # the project's own checks on the ECO levels' final netlists, by the release's rules
 ECO_FINAL_CHECKS := TILE_NETLIST=build/tile/final.v HUB_NETLIST=build/hub/final.v DFT=build/dft-final \
   CHECKS=build/checks-final
 
-eco-own-checks: $(ECO)/.built
+# after the hand-off, which traces the same chain descriptions
+eco-own-checks: $(ECO)/.built eco-saturation eco-handoff
 	$(ECO_MAKE) own-checks $(ECO_FINAL_CHECKS)
 
 eco-handoff: $(ECO)/.built

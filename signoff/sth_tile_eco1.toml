@@ -1,4 +1,4 @@
-include = ["signoff/sth_tile.limits.toml", "signoff/sth_tile.common.toml"]
+include = ["signoff/sth_tile.limits.toml", "signoff/sth_tile.common.toml", "signoff/sth_tile_eco1.frozen.toml"]
 design = "build/eco/src/designs/sth_tile.json"
 
 # The tile of ECO 1 (the first-fail record), made by the layout ECO on release 1.1's routed tile from the patched
@@ -36,19 +36,6 @@ scheme = "qualified"
 from = ["u_compare.first_at", "u_compare.first_miss"]
 to = ["u_regs.read_data"]
 reason = "the read data register takes the record only through a read select that the synchronized held flag enables; the fields change only when a record is taken, a whole clk_apb cycle before the flag can show it, or at a clear while the apb slave waits for that clear"
-
-# Release 1.1's routed tile before fill is the start. Its ports, pins and outline stay. No old cell moves, and
-# only those listed here go: gates that drive nothing once the changed registers take their new cones. The new
-# registers and gates join the clock tree.
-[frozen]
-start = "build/tile/eco.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  "u_compare.first_*",
-  "u_compare.position_*",
-  "u_regs.u_first_sync.*",
-]
-reason = "the first-fail record adds its registers, clock gates and cones, and the cones of the changed registers replace their old gates"
 
 # the size of the change, estimated from the RTL before the layout ECO: about 100 flops, 2 clock gates, 600 gates
 # of new cones with their repairs, 300 old gates of the read select that drive nothing afterwards, and the nets

@@ -16,6 +16,9 @@ foreach inst [$block getInsts] {
   dict set frozen [$inst getName] [$inst getPlacementStatus]
 }
 set touched [dict create]
+set list [open $build/start_cells.txt w]
+puts $list [join [lsort [dict keys $frozen]] \n]
+close $list
 
 proc touch {net} {
   if {$net ne "NULL"} { dict set ::touched [$net getName] 1 }
@@ -59,6 +62,19 @@ proc leaf_net {leaf} {
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $::block [dict get $leaf port]]
       $bterm connect $net
+    }
+    # past the port's own buffers, where the release's logic reads the port
+    while {1} {
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      if {[llength $loads] != 1} break
+      set buffer [[lindex $loads 0] getInst]
+      if {![string match BUF* [[$buffer getMaster] getName]]} break
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+      }
     }
     return $net
   }
@@ -243,7 +259,7 @@ foreach register [dict get $patch added] {
   set clock [dict get $register clock]
   if {[dict exists $clock gate]} {
     set net [[[find_inst [dict get $clock gate]] findITerm GCLK] getNet]
-    dict incr gate_sinks [dict get $clock gate]
+    dict lappend gate_sinks [dict get $clock gate] $inst
   } else {
     set peers [lmap name [dict get $clock peers] { odb_name $name }]
     set net [[[nearest $inst $peers] findITerm CLK] getNet]
@@ -265,10 +281,40 @@ foreach inst $added {
   attach [$inst findITerm SE] [[[nearest $inst $peers] findITerm SE] getNet]
 }
 
-# gates sized for their banks, as in the clock step
+# leaf buffers behind the new gates
+# The release's gated banks have a leaf buffer behind each gate, which the tree builder added. The new banks lie
+# where their data is, spread over several rows, so each gate drives a clock buffer for each group of up to 16
+# of its flops, taken west to east, placed at the group's centre.
+set buffer_master [$tech_db findMaster BUFx8_ASAP7_75t_R]
 dict for {name sinks} $gate_sinks {
-  set size [expr {$sinks > 40 ? "x8DC" : ($sinks > 20 ? "x5" : ($sinks > 8 ? "x3" : "x1"))}]
-  [find_inst $name] swapMaster [$tech_db findMaster ICG${size}_ASAP7_75t_R]
+  set gate [find_inst $name]
+  set root [[$gate findITerm GCLK] getNet]
+  set ordered [lmap entry [lsort -integer -index 0 [lmap flop $sinks { list [lindex [centre $flop] 0] $flop }]] {
+    lindex $entry 1
+  }]
+  set groups [expr {([llength $ordered] + 15) / 16}]
+  set size [expr {([llength $ordered] + $groups - 1) / $groups}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lrange $ordered [expr {$group * $size}] [expr {$group * $size + $size - 1}]]
+    set label [safe_name "clkbuf_${name}_$group"]
+    set buffer [odb::dbInst_create $block $buffer_master $label]
+    set leaf [new_net [safe_name "clknet_${name}_$group"]]
+    $leaf setSigType CLOCK
+    attach [$buffer findITerm A] $root
+    [$buffer findITerm Y] connect $leaf
+    set xs 0
+    set ys 0
+    foreach flop $members {
+      attach [$flop findITerm CLK] $leaf
+      lassign [centre $flop] x y
+      incr xs $x
+      incr ys $y
+    }
+    $buffer setLocation [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    lappend gates $buffer
+  }
+  $root setSigType CLOCK
 }
 
 # chains: the new scan flops west to east, shared evenly over the chains in the order of their strips, each
@@ -355,16 +401,24 @@ check_placement
 source flow/sth_tile/scenes.tcl
 source flow/sth_tile/reports.tcl
 foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[dict exists $frozen [$inst getName]]} {
+    $inst setDoNotTouch 1
+    $inst setPlacementStatus LOCKED
+  }
 }
 estimate_parasitics -placement
 read_constraints
-repair_design
-repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
-foreach inst [$block getInsts] {
-  if {[dict exists $frozen [$inst getName]]} { $inst setPlacementStatus LOCKED }
+# In shift mode the hub's request registers launch on the phase before a tile's and give its apb inputs about
+# 1 ns inside it, where the tile's own budget leaves 5.5 ns. The release's read select took up to 0.76 ns at SS,
+# so the new cones are repaired against 0.8 ns, and the hub keeps its timing.
+foreach scene {SS_shift FF_shift} {
+  set_mode $scene
+  set_input_delay {*}[at_mean_arrival clk_scan] -max 9200 [get_ports -filter "direction == input" apb_*]
 }
+repair_design
+repair_timing -setup
+# a margin just under zero keeps the repair from padding every narrow hold path of the release
+repair_timing -hold -hold_margin -0.01
 detailed_placement
 foreach inst [$block getInsts] {
   if {[dict exists $frozen [$inst getName]]} {
