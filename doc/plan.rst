@@ -914,13 +914,28 @@ leaves release 1.1 buildable as it stands.
 - The RTL, model and testbench changes are one patch, eco/first_fail.patch,
   which make applies to a copy of the sources under build/eco/src. Every
   check of the ECO reads the copy.
-- The tile's layout ECO is a script on release 1.1's routed tile database.
-  It synthesizes the patched RTL, copies the fan-in cones of the new and
-  changed registers into the database by register name, removes the gates
-  that no longer drive anything, places the new cells with every other cell
-  locked, clocks the new flops from the existing tree (the record fields and
-  the position behind their own ``sth_icg``), stitches them into the chains,
-  routes the changed nets, fills, and repairs timing as its last step.
+- The tile's layout ECO is a script on release 1.1's routed tile database
+  before fill. It synthesizes the patched RTL, finds the registers whose
+  logic is new or changed (by structure, and where synthesis built a
+  function another way, by the ports and registers it reads and by value
+  over random patterns), copies their fan-in cones into the database by
+  register name, and removes the gates that no longer drive anything.
+- The new cells are placed with every other cell locked. Each new gate
+  hangs beside the nearest old gate of its clock, with a leaf buffer for
+  each group of up to 16 of its flops, and each new ungated flop on the leaf
+  of the nearest old flop of its clock. The new scan flops are shared evenly
+  over the eight chains, each ahead of the nearest flop of its chain.
+- The new paths are repaired with every old cell untouched. In shift mode
+  the hub gives a tile's APB inputs about 1 ns (the tile's phase follows the
+  hub's by 2.5 ns), where the tile's own budget leaves 5.5 ns, so the new
+  read select is repaired against 0.8 ns, below the 0.76 ns that release
+  1.1's took. The changed nets are routed incrementally, and the tile is
+  filled and checked by the release's own step.
+- The last step swaps thresholds, at the same size and footprint, on the
+  cells of the near misses of the final database. The new registers move the
+  stream clock's mean arrival, from which the port budgets count, by a few
+  ps, and the stream input ports keep a window of a few ps between setup at
+  SS and hold at FF.
 - The tile's pins and outline do not change, so the hub keeps its netlist,
   placement and routing. It takes the ECO tile's views and GDS and is timed
   again with them.

@@ -87,14 +87,16 @@ $(ECO_TILE)/eco.odb: $(ECO_TILE)/route.odb flow/sth_tile/eco1_repair.tcl $(TILE_
 	  $(LAYOUT) -log $(ECO_TILE)/eco.log flow/sth_tile/eco1_repair.tcl > /dev/null || \
 	  { tail -n 30 $(ECO_TILE)/eco.log; exit 1; }
 
-# hub: the release's routed hub as it stands, with the ECO tile's views and GDS
+# hub: the release's routed hub as it stands, with the ECO tile's views and GDS; its DEF is a copy, which the
+# frozen table of its sign-off compares with the release's
 $(ECO_HUB)/.kept: $(HUB)/final.def $(HUB)/final.gds $(ECO_ROOT)/.root
 	@mkdir -p $(ECO_HUB)
 	for file in $(HUB)/*; do \
 	  name=$$(basename $$file); \
-	  case $$name in final.gds|views|img|stages|signoff*) continue;; esac; \
+	  case $$name in final.gds|final.def|views|img|stages|signoff*) continue;; esac; \
 	  ln -sfn $(CURDIR)/$$file $(ECO_HUB)/$$name; \
 	done
+	cp $(HUB)/final.def $(ECO_HUB)/final.def
 	touch $@
 
 # tile: fill and final checks by the release's rule, then, as the last step, threshold swaps on the near misses

@@ -14,6 +14,20 @@ sth_hub,setup_slack_ns,0.0044
 sth_hub,synth_cells,2758
 sth_hub,timed_endpoints,8300
 sth_hub,wire_length_um,189077
+sth_hub_eco1,bench_cycles_per_shift,4
+sth_hub_eco1,bench_unicast_cycles_per_shift,32
+sth_hub_eco1,cell_area_um2,1443.14
+sth_hub_eco1,core_area_um2,60691
+sth_hub_eco1,die_area_um2,62081.3
+sth_hub_eco1,excepted_endpoints,5794
+sth_hub_eco1,exceptions,23
+sth_hub_eco1,hold_slack_ns,0.004802
+sth_hub_eco1,max_delays_ns,20
+sth_hub_eco1,period_ns,1
+sth_hub_eco1,setup_slack_ns,0.0044
+sth_hub_eco1,synth_cells,2758
+sth_hub_eco1,timed_endpoints,8300
+sth_hub_eco1,wire_length_um,189077
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
 sth_tile,cell_area_um2,3614.86
@@ -29,3 +43,18 @@ sth_tile,setup_slack_ns,0.002326
 sth_tile,synth_cells,14189
 sth_tile,timed_endpoints,25744
 sth_tile,wire_length_um,129201
+sth_tile_eco1,bench_cycles_per_shift,4
+sth_tile_eco1,bench_unicast_cycles_per_shift,32
+sth_tile_eco1,cell_area_um2,3711.18
+sth_tile_eco1,core_area_um2,6067.61
+sth_tile_eco1,die_area_um2,6429.2
+sth_tile_eco1,excepted_endpoints,6364
+sth_tile_eco1,exceptions,17
+sth_tile_eco1,hold_slack_ns,0.000804
+sth_tile_eco1,max_delays_ns,15
+sth_tile_eco1,period_ns,1
+sth_tile_eco1,power_mw,4.68714
+sth_tile_eco1,setup_slack_ns,0.002437
+sth_tile_eco1,synth_cells,14900
+sth_tile_eco1,timed_endpoints,26152
+sth_tile_eco1,wire_length_um,141778

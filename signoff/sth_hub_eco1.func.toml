@@ -1,3 +1,3 @@
 # each tile at the power of its own sign-off run on broadcast compare (the tile of ECO 1)
 [power]
-macro_mw.sth_tile = 4.672
+macro_mw.sth_tile = 4.687

@@ -1,3 +1,3 @@
 # each tile at the power of its own sign-off run on the scan shift (the tile of ECO 1)
 [power]
-macro_mw.sth_tile = 1.527
+macro_mw.sth_tile = 1.562
