@@ -71,7 +71,8 @@ $(ECO_TILE)/patch.tcl: $(ECO_TILE)/synth.v $(TILE)/synth.v flow/eco_cones.py
 # every old cell locked, clocked from the tree, stitched into the chains, repaired and routed
 eco-patch: $(ECO_TILE)/route.odb
 
-$(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/chains.tsv $(ECO_TILE)/patch.tcl flow/sth_tile/eco1_patch.tcl \
+# the release's chain table comes with its placement
+$(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/place.odb $(ECO_TILE)/patch.tcl flow/sth_tile/eco1_patch.tcl \
   $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
 	ECO_BUILD=$(ECO_TILE) ECO_PATCH=$(ECO_TILE)/patch.tcl ECO_CHAINS=$(TILE)/chains.tsv \
 	  $(LAYOUT) -log $(ECO_TILE)/patch.log flow/sth_tile/eco1_patch.tcl > /dev/null || \
