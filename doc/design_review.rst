@@ -229,8 +229,10 @@ before its RTL was written.
        least 20 cycles, 1.31 ms, about 210 s of simulation, against 40 s for
        all runs together.
      - medium
-     - See the run record of ECO 1 for how saturation is tested.
-     - run record of ECO 1
+     - The compare stage alone counts past 65535 in the simulator
+       (``eco/saturation_tb.sv``, 0.3 s), and a copy whose count wraps
+       fails it. The sign-off's bench does not reach the top of the count.
+     - ``make eco-saturation`` (an own check of ``make signoff``)
    * - E6
      - A read cannot be made in every clk_apb cycle, since an access takes
        at least five, and in RTL simulation the fields change in no time,
