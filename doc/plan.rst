@@ -884,7 +884,9 @@ off from it (runs 023 to 025). After the freeze an RTL change needs a reason
 from a sign-off report, a review or a failing test, which its commit and its
 run record name. The one change since is the clock gating (commit 97940bb,
 run 028), which the requirements ask for and which was reviewed before it was
-written (rows G1 to G7 of the design review). The outlines were derived again
+written (rows G1 to G7 of the design review). ECO 1 changes the tile's RTL
+through its patch alone (see ECO 1), reviewed before it was written (rows E1
+to E13). The outlines were derived again
 from the gated netlist and frozen with it, and the floorplan check
 (``flow/check_targets.py``) holds every placed layout to them.
 
