@@ -6,6 +6,15 @@ Integration notes
 only. The tile views are delivered as well, for flat timing and for
 debugging.
 
+ECO 1 (release 1.2, not yet declared) adds a first-fail record to every
+tile, read over APB at tile offsets 0x4C and 0x50 (doc/interface.rst). It
+keeps the hub's pins, outline, bumps, netlist, placement and routing, and
+changes the tiles' timing views and GDS. The figures below are release
+1.1's (run 035). The ECO levels' own figures from the hand-off and the
+integration step are given once their run has passed; run 040 reached the
+tile's power (4.69 mW in broadcast compare, 1.56 mW in shift) and the hub's
+in broadcast compare (41.6 mW, 0.86% drop in the top's grid).
+
 Placement at the chip top
 -------------------------
 

@@ -140,3 +140,6 @@ ps wide and the choice of reference register moves both by up to 6 ps. The
 clock skew doubled, from the new flops behind their leaf buffers, and no
 limit bounds it. The wires grew by 12.6 mm, most of it from scan hops of
 new flops to chains whose strips are far from the compare stage.
+
+The routed ECO tile (runs/img/sth_tile_eco1_routed.png) looks as release
+1.1's, since every old cell and most wires stay.

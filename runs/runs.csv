@@ -45,3 +45,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 038,sth_tile,signoff,0.002,0.000,0.001,,0,3711.2,19607
 038,sth_hub,signoff,0.004,0.000,0.005,,0,1443.1,13869
 038,sth_hub,flat,0.021,0.000,0.005,,,,
+040,sth_tile,signoff,0.002,0.000,0.001,,0,3711.2,19607
+040,sth_hub,signoff,0.004,0.000,0.005,,0,1443.1,13869
+040,sth_hub,flat,0.021,0.000,0.005,,,,
