@@ -24,6 +24,7 @@ sth_hub_eco1,exceptions,23
 sth_hub_eco1,hold_slack_ns,0.004802
 sth_hub_eco1,max_delays_ns,20
 sth_hub_eco1,period_ns,1
+sth_hub_eco1,power_mw,41.5762
 sth_hub_eco1,setup_slack_ns,0.0044
 sth_hub_eco1,synth_cells,2758
 sth_hub_eco1,timed_endpoints,8300
