@@ -6,14 +6,14 @@ Integration notes
 only. The tile views are delivered as well, for flat timing and for
 debugging.
 
-ECO 1 (release 1.2, not yet declared) adds a first-fail record to every
-tile, read over APB at tile offsets 0x4C and 0x50 (doc/interface.rst). It
-keeps the hub's pins, outline, bumps, netlist, placement and routing, and
-changes the tiles' timing views and GDS. The figures below are release
-1.1's (run 035). The ECO levels' own figures from the hand-off and the
-integration step are given once their run has passed; run 040 reached the
-tile's power (4.69 mW in broadcast compare, 1.56 mW in shift) and the hub's
-in broadcast compare (41.6 mW, 0.86% drop in the top's grid).
+Release 1.2 adds ECO 1, a first-fail record in every tile, read over APB at
+tile offsets 0x4C and 0x50 (doc/interface.rst). It keeps the hub's pins,
+outline, bumps, netlist, placement and routing, and changes the tiles'
+timing views and GDS. The positions and insertion delays below hold for both
+releases: run 040 measured the same pin table and the same insertion delays
+as run 035, but for the ``clusN_shift_clk`` pins, which come 0.2 to 0.4 ps
+later (797.7, 572.3 and 446.3 ps at SS, TT and FF). The power, the shift
+windows and the channel lengths are release 1.2's (run 040).
 
 Placement at the chip top
 -------------------------
@@ -240,7 +240,7 @@ chip's to budget. Power is taken at TT, from activity without cell delays,
 and the hub counts each tile at the power of the tile's own sign-off in the
 same workload.
 
-.. list-table:: Power and static drop by workload (run 035)
+.. list-table:: Power and static drop by workload (release 1.2, run 040)
    :header-rows: 1
 
    * - Workload
@@ -250,22 +250,22 @@ same workload.
      - Drop, top's grid
      - Drop, in a tile
    * - broadcast compare, random data (func)
-     - 41.5 mW
-     - 37.2 mW
-     - 4.3 mW
+     - 41.6 mW
+     - 37.5 mW
+     - 4.1 mW
      - 0.86% (6.0 mV)
      - 0.19% (1.34 mV)
    * - shift, random scan data on every chain
-     - 13.1 mW
-     - 12.2 mW
-     - 0.9 mW
+     - 13.3 mW
+     - 12.5 mW
+     - 0.8 mW
      - 0.32% (2.2 mV)
      - 0.04% (0.31 mV)
 
 Broadcast compare thus takes 1.05% of the 2.4% from bump to cell. The shift
 workload ran with clk_strm and clk_apb running, which the chip stops in shift
 mode, so its figure is an upper bound. Both figures will move with the layout
-(``make signoff-tile`` and ``make signoff-hub`` give them again).
+(``make signoff-eco-tile`` and ``make signoff-eco-hub`` give them again).
 
 Shift current by phase
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -273,7 +273,7 @@ Shift current by phase
 The top shifts on test_ph0 and tile j on test_ph((j + 1) mod 4), so two
 tiles share each phase and the shift current of the eight tiles is spread
 over the four edges of a shift period. The table gives the power in each
-2.5 ns window of one 10 ns shift period (run 035). Each window is centred on
+2.5 ns window of one 10 ns shift period (run 040). Each window is centred on
 the rising clk_test edge that raises one phase, and since the activity has
 no cell delays, it holds every transition of that edge. The period starts at
 the test_ph0 rise at 558.75 ns, in the middle of the workload's scan shift.
@@ -286,7 +286,7 @@ Every tile is taken at T0's power at the same distance from its own phase
 edge, so each window holds two tiles at their own edge. ``make
 shift-windows`` repeats the measurement (build/shift-windows).
 
-.. list-table:: Shift power by phase window, run 035
+.. list-table:: Shift power by phase window, release 1.2, run 040
    :header-rows: 1
 
    * - Window
@@ -294,26 +294,27 @@ shift-windows`` repeats the measurement (build/shift-windows).
      - One tile (T0)
      - Hub
    * - test_ph0
-     - 3.08 mW
+     - 3.09 mW
      - 0.04 mW
-     - 29.60 mW
+     - 30.53 mW
    * - test_ph1
      - 0.56 mW
-     - 10.89 mW
-     - 27.07 mW
+     - 11.31 mW
+     - 28.00 mW
    * - test_ph2
      - 0.95 mW
-     - 0.01 mW
-     - 27.46 mW
+     - 0.02 mW
+     - 28.39 mW
    * - test_ph3
      - 0.55 mW
-     - 2.32 mW
-     - 27.07 mW
+     - 2.36 mW
+     - 28.00 mW
 
-The peak is the test_ph0 window at 29.60 mW, 6.5% above the period's mean
-of 27.80 mW, where the top's own registers shift. With all eight tiles on
-one phase the peak window would take 87.6 mW. Run 026 measured the layouts
-before the clock gates, with a peak of 31.65 mW. A tile's power two windows
+The peak is the test_ph0 window at 30.53 mW, 6.3% above the period's mean
+of 28.73 mW, where the top's own registers shift. With all eight tiles on
+one phase the peak window would take 91.0 mW. Release 1.1 had a peak of
+29.60 mW (run 035), and run 026 measured the layouts before the clock gates,
+with a peak of 31.65 mW. A tile's power two windows
 after its own edge is that of its lockup latches, which open as its phase
 falls. The figures come from one period of random scan data, with clk_strm
 and clk_apb running as in the shift workload.
@@ -441,7 +442,7 @@ chip's timer sees the scan ports of both modes. ``test_ph0_out`` has no arc,
 since the timer writes none for a clock made inside the hub: the chip declares
 it as a generated clock of ``clk_test``, divided by four. ``make
 handoff-views`` reads every view back against the final netlist and the
-constraints of both modes (run 035). The flow that builds these views, and
+constraints of both modes (runs 035 and 040). The flow that builds these views, and
 their state, are described in the README and runs/.
 
 Chain descriptions
@@ -484,8 +485,9 @@ assumed, because it belongs to the build the file came from.
    * - ``parity``
      - the inversion from ``test_si[p]`` to this row's output
 
-The end row's ``bit`` is the channel's length in shifts, L (12,524, 12,524,
-12,515 and 12,507 in run 035), and its ``parity`` that of the whole channel.
+The end row's ``bit`` is the channel's length in shifts, L (12,732, 12,732,
+12,707 and 12,699 in release 1.2, run 040; 12,524, 12,524, 12,515 and 12,507
+in release 1.1), and its ``parity`` that of the whole channel.
 A lockup of phase 3 that feeds a flop of phase 0 holds a bit of its own and
 has a bit number. To leave value v at the output of the row with bit b, the
 tester sends v, inverted when that row's parity is 1, as shift L - 1 - b of

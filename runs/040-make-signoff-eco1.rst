@@ -78,11 +78,40 @@ over the whole access, so the term changes no output under the protocol.
 The uncovered branch of the tile is the saturation of the pattern count,
 which the own saturation run covers.
 
-The ECO tile's ``--release`` run on the same build ended in SIGNOFF PASS
-(29 checks, 35 minutes). The hub's was started beside the hub's sign-off and
-stopped once that failed on the record, since it would fail the same way.
+Second call
+-----------
 
-Next: the hub's power row is recorded from this build (``--only power
---record``), and the hub's whole sign-off, its shift power, the shift windows
-and the integration figures run again on it, followed by the hub's
-``--release`` run. Until the hub passes, signoff/pending lists its record.
+The hub's power row was recorded from this build (``--only power --record``,
+41.576 mW) and copied into runs/signoff.csv (commit 6f8455f). The clone's
+checkout then differed from 58f68f5 in that row alone. A second call of
+``make -j 3 signoff`` in the same clone remade nothing up to the hub's
+sign-off (``Nothing to be done for 'eco'``, ``... for 'signoff-eco-tile'``),
+ran the hand-off, own checks and flat timing again, then the hub's sign-off,
+its shift power, the shift windows and the integration figures, and ended by
+itself after 77 minutes (exit 0)::
+
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS sth_hub_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+The hub's shift workload gave 13.33 mW and 0.32% of drop in the top's grid.
+The shift windows::
+
+  test_ph0   3.087   0.040   30.530    3.408
+  test_ph1   0.555  11.309   27.998   91.030
+  test_ph2   0.948   0.016   28.391    1.072
+  test_ph3   0.554   2.356   27.997   19.405
+  shift-windows PASS: peak test_ph0 30.530 mW, period mean 28.729 mW, peak over mean 1.063; on one phase 91.030 mW
+
+The integration step measured the same pin table and the same insertion
+delays as run 035, apart from the ``clusN_shift_clk`` pins, 0.2 to 0.4 ps
+later, and its bad input failed as it should.
+
+The ``--release`` runs on this build both ended in SIGNOFF PASS: the ECO
+tile's (29 checks, 35 minutes, started after the tile's sign-off) and the
+hub's (31 checks, started beside the hub's sign-off of the second call,
+after the power row was recorded).
+
+Release 1.2 has therefore passed both levels' whole sign-offs, their
+release runs and every own check on one clean build, but in two calls of
+``make signoff`` rather than one. One call from a clean clone of the release
+commit is the next run to make.

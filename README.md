@@ -22,7 +22,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 |---|---|---|---|
 | 1.0 | 8dcb311 | RTL frozen at a81e927 with the clock gating of 97940bb | run 031; flat timing missed hold, listed as pending |
 | 1.1 | c7c56d5 | as 1.0, with the tile's hold margin between its two clocks (c3fba87) | run 035, both levels SIGNOFF PASS; `--release` PASS (tile run 035, hub run 037) |
-| 1.2 | not yet declared | release 1.1 with ECO 1, the first-fail record in every tile (commit 58f68f5) | ECO tile SIGNOFF PASS and `--release` PASS (run 040); the hub around it failed the record check alone (run 040) |
+| 1.2 | RELEASE_COMMIT | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | run 040, both ECO levels SIGNOFF PASS and `--release` PASS, in two calls of `make signoff` |
 
 Release 1.1 stays buildable as it is. Its RTL and layout scripts are not
 edited, `make` builds its databases, and `make signoff-release-1.1` runs its
@@ -30,28 +30,31 @@ sign-off. Release 1.2 is made from those databases by ECO 1.
 
 ## State
 
-Release 1.1 (commit c7c56d5) is the release signed off at both levels: run
-035 gave SIGNOFF PASS at both, and the `--release` runs passed at the tile
-(run 035) and at the hub (run 037).
+Release 1.2 is declared by the commit that records run 040 in this README
+(see the table above and runs/). It builds the design of commit 58f68f5:
+release 1.1 with ECO 1. Release 1.1 (commit c7c56d5) stays signed off as runs
+035 and 037 give it.
 
-Release 1.2, release 1.1 with ECO 1, is not declared yet. `make -j 3
-signoff` ran in one call from a clean clone of commit 58f68f5 with an empty
-build folder (run 040). It built release 1.1's databases and the ECO, and the
-ECO tile's whole sign-off (`signoff/sth_tile_eco1.toml`) ended in SIGNOFF
-PASS (29 checks), as did its `--release` run on the same build. The hub's
-whole sign-off with the ECO tiles (`signoff/sth_hub_eco1.toml`) passed 30
-checks, the lock, the frozen table and the levels among them, and failed the
-record check alone: runs/signoff.csv had no row for the hub's power, because
-the ECO levels' rows had been written from runs of single checks, and the
-hub's power check cannot run before the tile's whole run. make stopped there
-after 95 minutes, before the hub's shift power, the shift windows and the
-integration figures of the ECO levels. The own checks, the hand-off views
-and flat timing of both ECO levels had passed in the same call. The row is
-now recorded from run 040's build, and the hub's sign-off and the steps after
-it are the next work; until they pass, `signoff/pending` lists the record.
+Signed off: both levels of release 1.2. `make -j 3 signoff` ran from a
+clean clone of 58f68f5 with an empty build folder (run 040). Its first call
+built release 1.1's databases and the ECO, and the ECO tile's whole sign-off
+(`signoff/sth_tile_eco1.toml`) ended in SIGNOFF PASS (29 checks, lock, frozen
+table, goals and record compared). The hub's sign-off with the ECO tiles
+passed 30 checks and failed the record check alone, because runs/signoff.csv
+had no row for the hub's power, and make stopped after 95 minutes. The row
+was recorded from that build, and a second call of `make -j 3 signoff` in the
+same clone remade nothing before the hub's sign-off, which then ended in
+SIGNOFF PASS (31 checks, lock, frozen table, levels and record compared), and
+ran the shift windows and the integration figures. The `--release` runs of
+both ECO levels on that build passed. Release 1.2 has therefore passed in two
+calls of `make signoff`, not in one, and a single call from a clean clone of
+the release commit is the next run to make.
 
-CI (`make ci`) passed 15 of 15 steps in 24 minutes in a clean clone of
-58f68f5, with 4 threads a run and run 040 beside it (run 039).
+The flat timing of both ECO levels passes in both modes at SS and FF, the
+project's own checks pass on the final netlists, and nothing stands in
+[signoff/pending](signoff/pending). CI (`make ci`) passed 15 of 15 steps in
+24 minutes in a clean clone of 58f68f5, with 4 threads a run and run 040
+beside it (run 039).
 
 Changes since release 1.1:
 
@@ -81,9 +84,9 @@ of 58f68f5) unless the row names another run.
 | Setup and hold slack, SS and FF, both modes, hub | not negative | +4.4 ps and +4.8 ps | 040 |
 | Flat timing of both levels, setup and hold | not negative | setup +21 ps (func, SS), hold +5 ps (shift, FF) | 040 |
 | Static IR drop, tile | at most 0.6% | 0.19% (func), 0.04% (shift) | 040 |
-| Static IR drop, hub | at most 1.8% | 0.86% (func); shift not run in 040 | 040 |
-| Power, broadcast compare and shift | none | 4.69 and 1.56 mW (tile), 41.6 mW (func) (hub) | 040 |
-| Shift power, peak 2.5 ns window | none | not run in 040 (release 1.1: 29.60 mW at test_ph0, run 035) | 040 |
+| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.32% (shift) | 040 |
+| Power, broadcast compare and shift | none | 4.69 and 1.56 mW (tile), 41.6 and 13.3 mW (hub) | 040 |
+| Shift power, peak 2.5 ns window | none | 30.53 mW at test_ph0, 6.3% over the period's mean (91.0 mW if all tiles shared one phase) | 040 |
 | Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 040 |
 | Channels between and beside the tiles | at most 12 um | 11.88 um spine, 4.03 um beside | 039 (`make ci`) |
 | Placed cells, hub with eight tiles | about 204,000 | 170,725 in the final netlists (16.3% under) | 040 |
@@ -93,10 +96,14 @@ of 58f68f5) unless the row names another run.
 | ECO 1 size: cells added, removed, moved; nets rerouted | at most 1,500, 600, 0; 3,000 | 1,133, 216, 0; 2,107 (27 cells resized) | 040 |
 | Frozen tables against release 1.1 | pass | tile: ports, pins, pin order, outline, placement, clock tree; hub: also netlist | 040 |
 | Sign-off of the ECO tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS | 040 |
-| Sign-off of the hub with the ECO tiles | SIGNOFF PASS | 30 checks pass, record FAIL (no row for power_mw), see State | 040 |
+| Sign-off of the hub with the ECO tiles | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the second call (see State); `--release` PASS | 040 |
 
 Open items and known weaknesses:
 
+- Release 1.2's `make signoff` passed in two calls in one clean clone (run
+  040): the first stopped at the hub's record check, since runs/signoff.csv
+  had no row for the hub's power. One call from a clean clone of the release
+  commit has not been made.
 - The hub holds 170,725 cells with its tiles in the final netlists, 16.3%
   under the 204,000 planned, since the clock gates removed every tile's hold
   multiplexers and storage resets. No logic is added to reach a size.
