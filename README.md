@@ -22,7 +22,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 |---|---|---|---|
 | 1.0 | 8dcb311 | RTL frozen at a81e927 with the clock gating of 97940bb | run 031; flat timing missed hold, listed as pending |
 | 1.1 | c7c56d5 | as 1.0, with the tile's hold margin between its two clocks (c3fba87) | run 035, both levels SIGNOFF PASS; `--release` PASS (tile run 035, hub run 037) |
-| 1.2 | RELEASE_COMMIT | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | run 040, both ECO levels SIGNOFF PASS and `--release` PASS, in two calls of `make signoff` |
+| 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | run 040, both ECO levels SIGNOFF PASS and `--release` PASS, in two calls of `make signoff` |
 
 Release 1.1 stays buildable as it is. Its RTL and layout scripts are not
 edited, `make` builds its databases, and `make signoff-release-1.1` runs its
@@ -30,9 +30,9 @@ sign-off. Release 1.2 is made from those databases by ECO 1.
 
 ## State
 
-Release 1.2 is declared by the commit that records run 040 in this README
-(see the table above and runs/). It builds the design of commit 58f68f5:
-release 1.1 with ECO 1. Release 1.1 (commit c7c56d5) stays signed off as runs
+Release 1.2 is commit e70db03, which builds the design of commit 58f68f5:
+release 1.1 with ECO 1. The commits after it add only this line and the
+records. Release 1.1 (commit c7c56d5) stays signed off as runs
 035 and 037 give it.
 
 Signed off: both levels of release 1.2. `make -j 3 signoff` ran from a
