@@ -25,8 +25,11 @@ integration in [doc/integration.rst](doc/integration.rst).
 | 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | run 040, both ECO levels SIGNOFF PASS and `--release` PASS, in two calls of `make signoff` |
 
 Release 1.1 stays buildable as it is. Its RTL and layout scripts are not
-edited, `make` builds its databases, and `make signoff-release-1.1` runs its
-sign-off. Release 1.2 is made from those databases by ECO 1.
+edited (its make rules and sign-off configurations were rearranged around
+the ECO, with the same steps and checks), `make` builds its databases, and
+`make signoff-release-1.1` runs its sign-off. Run 040 rebuilt release 1.1's
+tile and hub from a clean clone, and their final DEFs equal run 035's byte
+for byte. Release 1.2 is made from those databases by ECO 1.
 
 ## State
 
