@@ -8,7 +8,10 @@ covers it. Rows R1 to R10 come from the first review and S1 to S5 from the
 second. Rows G1 to G7 come from a third review, of the clock gating added
 after the RTL freeze, held before its RTL was written. Rows E1 to E13 come
 from a review of ECO 1, the first-fail record, held on its specification
-before its RTL was written.
+before its RTL was written. Rows B1 to B5 come from a review of the release
+1.3 base plan (spare cells and decap) before its layout work, and rows C1 to
+C25 from a second review of that section against the requirements and the
+specification, held after the first trial layouts.
 
 .. list-table::
    :header-rows: 1
@@ -288,4 +291,205 @@ before its RTL was written.
        which the specification did not say.
      - low
      - Stated with FIRST_AT.
+     - none needed
+   * - B1
+     - The base ECO would start without release 1.2's threshold swaps,
+       before which ``strm_in_data[4]`` missed setup by 1.8 ps at SS.
+     - high
+     - Start from release 1.2's final databases with their swaps, fill
+       removed; ECO 1's clock branches and scan hops stay; the stream ports
+       are reported before and after, and a near miss is met by the same
+       swap step.
+     - run 042 port slacks; sign-off ``slack`` of both levels
+   * - B2
+     - Decap and fill placed before the last repair leave no site for hold
+       cells, and ``remove_fillers`` removes decap too.
+     - high
+     - Spares, tie routing, any repair, then decap, fill and swaps;
+       ``DECAP*`` left out of netlists as fill is; the hub starts from its
+       routed database before fill.
+     - chain trace and scan shift on the final netlists; sign-off
+       ``frozen``
+   * - B3
+     - Restitching ECO 1's flops by location would make chains of 823
+       against 773 flops.
+     - medium
+     - ECO 1's scan order is kept; the specification says what was built
+       (an even share).
+     - chain balance check; scan shift
+   * - B4
+     - The spares could not serve a metal change: the nearest leaf in a
+       tile's middle is a FIFO slot's gated clock, a spare gate with its
+       test enable tied stops the chain, one buffer gives no hold cells.
+     - high
+     - Ungated leaves or the cluster's gate with its test enable on scan
+       enable; two hold cells a cluster; the spare list gives each
+       cluster's nearest ungated leaf of each clock.
+     - spare check; views check of the spare list
+   * - B5
+     - The one clean call would stop on the hub's tile power and the record
+       check.
+     - medium
+     - A whole sign-off of both levels on the working tree first,
+       committing the tile's power and both record rows.
+     - clean-clone run record
+   * - C1
+     - The first hub layout put clusters 42 um from registers and split
+       clusters across 59 um: the west column is a placement region that
+       kept the spares out, and it is packed.
+     - high
+     - Clusters inside a region join it and stand at the nearest free place
+       where they fit whole. The top's reach is 36 um, a listed miss
+       against the 20 um asked, since the column has no free run for a flop
+       over most of its height and no release cell moves.
+     - spare check of the hub
+   * - C2
+     - The tile met 20 um with 0.13 um to spare: the script laid clusters
+       1.1 um west of their points, and the check took no bound on a
+       cluster's spread.
+     - high
+     - Clusters are laid symmetrically, placed where they fit, and the
+       check bounds each cluster's cells to 6 um of its centre.
+     - spare check of the tile
+   * - C3
+     - The bad input removed an interior cluster, which a well-placed tile
+       survives, and the hub had none.
+     - high
+     - The tile's bad input removes the corner cluster c00, and the hub's
+       the station's cluster.
+     - ``make r13-spares-bad-input``
+   * - C4
+     - Using a spare flop did not move its SE from the tie to the scan
+       enable; the shift constraints and the chain trace would hide it.
+     - high
+     - Stated. Only the scan shift simulation shows it, which a metal
+       change must rerun.
+     - scan shift simulation (for a metal change)
+   * - C5
+     - Unused spare flops contradicted the Scan section's list of unscanned
+       registers.
+     - high
+     - Added to that list.
+     - none needed
+   * - C6
+     - Nearest-chain stitching can break the top's 5% balance with eight
+       flops and adds to one hub channel.
+     - medium
+     - At most seven added flops a chain in the top; channel descriptions
+       traced again.
+     - chain balance check (for a metal change)
+   * - C7
+     - A crossing between clock trees was not defined for a stitched spare
+       flop.
+     - medium
+     - A spare flop joins its chain beside flops of its own clock tree,
+       with the cluster's buffers where the link needs hold.
+     - hold at FF in shift mode (for a metal change)
+   * - C8
+     - The hold cells were not sized against the crossings a change meets.
+     - medium
+     - The budget counts hold and reset gates out of the 12; the next
+       cluster's buffers serve a link that needs more.
+     - none; a listed limit of the budget
+   * - C9
+     - A new bit of a gated bank was kept off that bank's gated net, and a
+       spare gate at a leaf adds skew.
+     - medium
+     - A bank's gated net is allowed; the cluster's gate takes its enable
+       from a register of the leaf's domain and the change holds the paths
+       into it.
+     - none needed
+   * - C10
+     - The flop budget held for one clock only, and the spare list offered
+       the unscanned phase generator's and the divider's nets.
+     - medium
+     - Leaves must reach scan flops; the list gives each leaf's distance,
+       and the specification says that clk_apb and clk_shift leaves lie
+       farther.
+     - views check of the spare list
+   * - C11
+     - How constant-clocked spares appear in timing was not stated.
+     - medium
+     - Judged by sign-off ``clocks``, ``constrained`` and ``electrical``,
+       and by the flat timing's counts.
+     - sign-off of both levels; flat timing
+   * - C12
+     - The text said no release cell changes while the last step swaps
+       thresholds.
+     - high
+     - Stated, with a goal of at most 50 resized cells in the tile and none
+       in the hub.
+     - sign-off ``goals``
+   * - C13
+     - A later metal change could remove decap, a base-layer change.
+     - high
+     - A metal change reads the final database with decap and fill in place
+       and never removes or re-places them.
+     - none needed
+   * - C14
+     - Decap beside the clusters blocks the M1 that a metal change needs.
+     - medium
+     - No decap within 1 um of a spare.
+     - run 042 decap counts
+   * - C15
+     - The decap area was no figure of the specification, and the
+       unmodelled leakage and capacitance were not said.
+     - high
+     - Both levels' counts and areas are given, with what is not measured.
+     - run 042
+   * - C16
+     - The hand-off netlist without decap is no LVS netlist.
+     - medium
+     - Stated: the hand-off netlist is logical and the decap stands in the
+       DEF and GDS. A physical netlist is not written (listed weakness).
+     - none
+   * - C17
+     - The mix had one XOR2 where the base plan has two.
+     - medium
+     - Two XOR2; 18 cells a cluster with the ties.
+     - spare check (mix)
+   * - C18
+     - The check did not verify the mix that the budget promises.
+     - medium
+     - Every cluster must hold its whole mix, read from
+       flow/spares/mix.tsv.
+     - spare check
+   * - C19
+     - The top's 13 clusters came from the share over cells that no cluster
+       serves and overfilled the column.
+     - medium
+     - With 18 cells a cluster the share gives 12 (11 in the column).
+     - plan.py output
+   * - C20
+     - The budget did not say where no spare is in reach.
+     - low
+     - The spine and the chain port bands have none; a tile's long edges
+       have one cluster.
+     - none needed
+   * - C21
+     - A used spare flop needs its reset from spare gates.
+     - low
+     - Stated.
+     - none needed
+   * - C22
+     - Code and text disagreed on the marker margin, the cluster placement
+       and the tie names.
+     - low
+     - Aligned.
+     - none needed
+   * - C23
+     - Release 1.2 was not defined in the specification, and this section
+       cited no review rows.
+     - low
+     - Defined in ECO 1; rows B and C cited.
+     - none needed
+   * - C24
+     - A timing ECO of the hub had no goals.
+     - low
+     - None in release 1.3; one would be a change of its own.
+     - none needed
+   * - C25
+     - Which masks a metal change may alter was not said.
+     - low
+     - Every metal and via layer, no base layer.
      - none needed

@@ -396,8 +396,16 @@ wires from the record to the APB read data register are bounded to one
 stream cycle, as the other stream-to-APB crossings are.
 
 Scan. Every new register is a scan flop in one of the tile's eight chains,
-placed in the chain beside its nearest scan flop, and the chains stay within
-5% of each other. The record's fields have no reset, as they are read only
+and the chains stay within 5% of each other. The layout ECO (run 038) shares
+the 100 new flops evenly over the eight chains, 12 or 13 each, taken west to
+east in the order of the chains' strips, and stitches each ahead of the
+nearest flop of the chain that it is given. Each chain then grows by 12 or 13
+flops (785 to 787 flops, 0.25% apart) and each scan channel by the same
+count, where stitching every flop into the chain of its nearest scan flop
+would have put most of the record's flops, which lie together, into one or
+two chains. The price is scan wire from the record to the farther chains:
+ECO 1 added 12.6 mm of wire, scan wire among it, and that stays a listed
+weakness with the doubled clock skew of ECO 1 (35 to 72 ps). The record's fields have no reset, as they are read only
 behind the held flag. The held flag, the position and the synchronizer stages
 reset with their domains.
 
@@ -698,8 +706,9 @@ cluster shift or capture.
 Scan
 ----
 
-Every register of a level is scanned except the reset synchronizer stages and
-the phase generator's two flops. The tile has eight chains and the top four,
+Every register of a level is scanned except the reset synchronizer stages,
+the phase generator's two flops and the unused spare flops of release 1.3
+(Spare cells and decap). The tile has eight chains and the top four,
 balanced within 5% in each level. All flops of a level are on that level's
 phase, so each chain has one phase. Every chain ends in a lockup latch
 (DLLx1, transparent while its phase is low). At the hub, scan channel p
@@ -941,9 +950,268 @@ leaves release 1.1 buildable as it stands.
 - The tile's pins and outline do not change, so the hub keeps its netlist,
   placement and routing. It takes the ECO tile's views and GDS and is timed
   again with them.
+- The tile of ECO 1 with the hub around it, both signed off in run 040, is
+  release 1.2.
 - Each changed level has its own sign-off configuration with the same
   limits, a frozen table that compares its layout with release 1.1's, and
   goals for the size of the change.
+
+
+Spare cells and decap (release 1.3)
+-----------------------------------
+
+Release 1.2 has plain filler in its gaps, no spare cell and no decap. A block
+that has been handed over is next mended in metal alone, which needs spare
+cells already standing in the base layers. Release 1.3 adds that base to both
+levels as a placement ECO of release 1.2's routed databases, as ECO 1 was made
+from release 1.1's, and changes nothing else: its function is ECO 1's.
+Releases 1.1 and 1.2 stay buildable with sign-off targets of their own. The
+rows B1 to B5 and C1 to C25 of doc/design_review.rst cover this section.
+
+Starts
+~~~~~~
+
+The tile starts from release 1.2's final tile database, with its threshold
+swaps, fill taken out. That state, written as a DEF before any change, is the
+start of its frozen table. The hub starts from release 1.2's routed hub
+before fill (release 1.1's, which ECO 1 kept, and the start of ECO 1's frozen
+table), with release 1.3's tile views. The tiles' pins and outline do not
+change.
+
+Clusters
+~~~~~~~~
+
+Every register of a level (scan flop, flop, latch, clock gate) must lie
+within a reach, Manhattan, of the centre of a usable cluster, one that holds
+its whole mix. A cluster's centre is the mean of its cells' centres, and its
+cells must lie within 6 um of it. The reach is 20 um in the tile and 36 um in
+the top (see below).
+
+The clusters stand on a regular grid over each region of registers (regions
+part where the registers' x positions leave a gap of over 50 um), the grid
+with the fewest points that puts every register within 19 um of a point. While
+the clusters come to less than 1.5% of the level's cells (fill, taps and the
+tiles aside; the ties count), the region with the most registers a cluster
+takes the next larger grid. Each cluster then stands at its grid point if it
+fits there, with 10 um of free row width within 6 um and four rows, three
+runs of 1.4 um among it for the flops and the clock gate, and none taken by
+another cluster. Otherwise it takes, of the 40 nearest free runs where it
+fits, the one nearest in the worst case to the registers that its grid point
+serves. Free sites are read from the fill of the level's final DEF. A
+cluster inside a placement region (the top's west column) joins the region,
+since the legalizer keeps other cells out of it. flow/spares/plan.py
+measures it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Cells
+     - Clusters
+     - Farthest register from a cluster's place
+     - Spare cells
+   * - sth_tile
+     - 6,405 over the whole core
+     - 19,607
+     - 18 (6 x 3)
+     - 18.18 um
+     - 324 (1.65%)
+   * - sth_hub
+     - 605 in the west column, 34 in the row-turn station
+     - 13,869
+     - 11 in the column (5 for reach alone), 1 in the station
+     - 32.27 um
+     - 216 (1.56%)
+
+The top misses the 20 um that release 1.3 set out to give. Its west column
+(x below 12.7 um) holds the top's registers and is packed: between y = 9 um
+and the spine channel at 59.4 um, and between the channel's north edge at
+71.3 um and y = 104 um, it has no free run long enough for a spare flop, and
+release 1.3 moves no release cell. The column's clusters therefore stand at
+its two ends and at the west end of the spine channel, and the top's reach
+is 36 um. The chain port bands and the spine's other rows take no cluster.
+
+Each cluster holds 18 cells of the masters that this design is made of, all
+RVT, the threshold of 97.9% of the tile's cells (flow/spares/mix.tsv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Master
+     - Input tie
+   * - 2 scan flops
+     - SDFHx1 (the design's flop)
+     - low
+   * - 1 clock gate
+     - ICGx1 (the cell of sth_icg)
+     - low
+   * - 2 NAND2, 2 NOR2, 2 XOR2, 2 inverters
+     - NAND2x1, NOR2x1, XOR2x2, INVx1
+     - high for NAND2, low for the rest
+   * - 1 AOI22, 1 OAI22
+     - AOI22x1, OAI22x1
+     - high
+   * - 1 buffer
+     - BUFx4
+     - high
+   * - 2 hold cells
+     - BUFx2
+     - low
+   * - 1 tie-low, 1 tie-high
+     - TIELOx1, TIEHIx1
+     - (drivers)
+
+BUFx2 and BUFx4 are the cells that the hold repair uses (2,042 and 427 of the
+tile's hold buffers). The kit's xp cells stay out, as the flow bars them.
+Every input is on its cluster's tie, the flops' D, SI, SE and CLK and the
+clock gate's CLK, ENA and SE among them, no output is connected, and every
+cell is dont_touch. Since the flops' clock and scan pins are tied, the clock
+trees, the clock power and the scan chains do not change. Cells are named
+``spare_<cluster>_<kind><n>``, the ties ``spare_<cluster>_tielo`` and
+``spare_<cluster>_tiehi``, and the tie nets ``spare_<cluster>_lo`` and
+``spare_<cluster>_hi``.
+
+Using a spare
+~~~~~~~~~~~~~
+
+A metal change may alter every metal and via layer (M1 to M6 in the tile, M1
+to M7 in the top) and no base layer. It reads the final database with decap
+and fill in place and never removes or re-places them. Its routing rules are
+closed by the router's checker and the kit's deck.
+
+A change disconnects a spare's inputs from the tie and wires them and its
+output. A spare flop that holds state is clocked in one of three ways:
+
+- from an ungated leaf net of its own clock, a net that reaches scan flops
+  from the clock's port through buffers, inverters and clock muxes only (the
+  spare list gives the nearest for each cluster and clock, with its distance);
+- as a new bit of an existing gated bank, from that bank's own gated net,
+  whose gate takes ``scan_en`` as its test enable;
+- from the cluster's clock gate fed from an ungated leaf, with its enable from
+  a register of that leaf's domain and its test enable moved from the tie to
+  the level's scan enable. The gate puts its flops about one gate delay behind
+  the leaf's other sinks, and the change must hold the paths into them.
+
+A FIFO slot's gated clock serves none of these, as it pulses only at that
+slot's write, and a clock gate whose test enable stays tied stops its flops
+in shift mode. Every spare flop that is put to use joins a chain: its SI from
+the chain's flop ahead, its QN to the next, and its SE moved from the tie to
+the level's scan enable (with SE left low the flop loads D in shift, which
+only the scan shift simulation shows). It joins beside flops of its own clock
+tree, since the trees of shift mode share no cells, and takes the cluster's
+BUFx2 and BUFx4 where the link needs hold. In the top, a chain takes at most
+seven added flops (8 of the 153 would break the 5% balance) and more go to
+the next chain. Each tile flop adds one shift to its hub channel, and the
+chain and channel descriptions are traced again. A used flop needs its
+synchronous reset from a spare gate (SDFHx1 has no reset pin).
+
+Near any register a change can take one cluster: 12 gates and buffers (2
+NAND2, 2 NOR2, 2 XOR2, 2 inverters, an AOI22, an OAI22, 3 buffers), 2 flops
+and a clock gate, less the gates that its reset and hold need. Along a tile's
+long edges only one cluster is in reach, and in the interior the neighbours'
+clusters are often within 30 um. A whole tile holds 216 spare gates, 36
+flops and 18 clock gates, the top 144 gates, 24 flops and 12 clock gates. The
+spine and the chain port bands have no spare within reach. The ungated leaf
+nets of clk_apb and clk_shift are fewer than those of clk_strm, so a spare
+flop of those domains may need more clock wire than the reach; the spare list
+gives each distance.
+
+Layout
+~~~~~~
+
+The spare cells go onto free sites at their cluster's place with every
+release cell and the tiles locked, and their tie nets are routed
+incrementally. Nothing is repaired, since the spares are dont_touch and no
+other cell changes. The stream input ports are the tile's thinnest margins
+(setup +2.4 ps at SS and hold +0.8 ps at FF in release 1.2's sign-off), and
+the base ECO reports their slack, by the layout's own timer at SS and FF,
+before and after. The tile's last step is ECO 1's threshold swap on every
+endpoint under 10 ps of the final database. It may swap release cells of
+those paths to another threshold at the same size and footprint, which
+changes no wire, and the sign-off counts them as resized. The hub takes the
+new tile views and is timed again. Release 1.3 makes no timing ECO of the
+hub, whose frozen table keeps its placement and trees; one would be a change
+of its own.
+
+Decap
+~~~~~
+
+In each gap the decap cells DECAPx10, x6, x4, x2 and x1 go in, the widest
+first, and plain filler takes what is left (the narrowest decap is four sites
+wide). Decap within 1 um of a spare cell is taken out again, so that a metal
+change can reach the spares' M1 pins. The router's checker then runs on the
+whole level, and any decap cell within 100 nm of a marker is taken out, round
+by round until no marker is left; a marker that no decap touches stops the
+stage, as do markers after six rounds. Every gap left is filled with plain
+filler of its neighbours' threshold (the filler step takes the left
+neighbour's where the two differ).
+
+ASAP7's decap cells are CLASS CORE SPACER, so the tools take them for fill:
+remove_fillers removes them, and every netlist written for the own checks and
+the hand-off leaves ``DECAP*`` out, as it leaves out fill. The hand-off
+netlist is therefore a logical netlist; the decap cells stand in the DEF and
+the GDS. The kit has no Liberty view of them, so neither their leakage nor
+their capacitance is modelled. No dynamic drop analysis runs here, so what the
+decap gives against dynamic drop is not measured, and the static drop is as
+before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Decap cells
+     - Decap area
+   * - sth_tile
+     - 11,829 (run 042)
+     - 2,035 um2, 34% of the core
+   * - sth_hub
+     - 19,214 (run 042)
+     - 5,224 um2, 8.6% of the core
+
+Sign-off and checks
+~~~~~~~~~~~~~~~~~~~
+
+Each level has its own configuration (signoff/sth_tile_r13.toml,
+signoff/sth_hub_r13.toml) with the locked limits unchanged and a frozen table
+against its start that keeps ports, pins, pin order, outline, placement,
+clock tree and logic, with ``spare_*`` (the spares and their ties) under
+``except``. Decap and filler are fill to the sign-off. Goals for the size of
+the change, from this plan:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells added
+     - Removed, moved
+     - Resized
+     - Nets rerouted
+   * - sth_tile
+     - at most 400 (324 spares)
+     - 0
+     - at most 50
+     - at most 300 (36 tie nets and nets moved aside)
+   * - sth_hub
+     - at most 300 (216 spares)
+     - 0
+     - 0
+     - at most 300 (24 tie nets and nets moved aside)
+
+checks/spares.py judges each level's final DEF and spare list: every spare of
+the DEF is listed with its master and place and is dont_touch, every cluster
+holds its whole mix within 6 um of its centre, every spare input is on a tie
+net of its own cluster that only that cluster's tie drives, every spare
+output is open, and the farthest register from a usable cluster's centre is
+within the level's reach. A copy of the tile without its south-west cluster
+(c00) and a copy of the top without the station's cluster (c11) must fail
+it. The cell count gives the spares apart from the function's cells, so that
+they pad nothing. The equivalence of the placed tile with the patched RTL,
+the reset simulation, the chain trace, the scan shift through all four
+channels, the flat timing of both levels, the SLVT share and the views check,
+which reads the spare list back against the hand-off netlist, run on release
+1.3 as on release 1.2.
 
 Verification
 ------------
