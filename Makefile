@@ -270,3 +270,4 @@ clean:
 -include dft/dft.mk
 -include checks/checks.mk
 -include eco/eco1.mk
+-include eco/r13.mk

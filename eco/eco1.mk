@@ -16,7 +16,7 @@ ECO_KEPT := build/tile/synth.v build/tile/place.odb build/tile/route.odb build/h
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_ROOT) $(foreach file,$(ECO_KEPT),-o $(file))
 
 .PHONY: eco-src eco-lint eco-bench eco-synth eco-patch eco eco-equivalence eco-handoff signoff-eco-tile \
-  signoff-eco-hub eco-tile-power eco-saturation eco-own-checks eco-flat-timing eco-shift-windows eco-integration signoff
+  signoff-eco-hub eco-tile-power eco-saturation eco-own-checks eco-flat-timing eco-shift-windows eco-integration
 
 # the sources: a copy of the release's RTL, model, bench and design files with the patch applied
 eco-src: $(ECO_SRC)/.patched
@@ -102,7 +102,8 @@ $(ECO_HUB)/.kept: $(HUB)/final.def $(HUB)/final.gds $(ECO_ROOT)/.root
 
 # tile: fill and final checks by the release's rule, then, as the last step, threshold swaps on the near misses
 # of the final database, which change no wire
-$(ECO)/.final: $(ECO_TILE)/eco.odb $(ECO_ROOT)/.root flow/sth_tile/finish.tcl flow/sth_tile/eco1_timing.tcl
+$(ECO)/.final: $(ECO_TILE)/eco.odb $(ECO_ROOT)/.root flow/sth_tile/finish.tcl flow/sth_tile/eco1_timing.tcl \
+  flow/sth_tile/vt_swap.tcl
 	$(ECO_MAKE) final
 	ECO_BUILD=$(ECO_TILE) $(LAYOUT) -log $(ECO_TILE)/timing.log flow/sth_tile/eco1_timing.tcl > /dev/null || \
 	  { tail -n 30 $(ECO_TILE)/timing.log; exit 1; }
@@ -177,11 +178,3 @@ eco-shift-windows: $(ECO)/.built
 
 eco-integration: eco-handoff
 	$(ECO_MAKE) integration-figures integration-bad-input
-
-# Every level that ships, from the sources: release 1.1's databases, the ECO, the tile's sign-off beside the
-# hand-off and the own checks, the hub's sign-off, and last the shift windows, eight short sign-off runs.
-signoff:
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory signoff-eco-tile eco-handoff eco-own-checks eco-flat-timing
-	$(MAKE) --no-print-directory signoff-eco-hub
-	$(MAKE) --no-print-directory eco-shift-windows eco-integration

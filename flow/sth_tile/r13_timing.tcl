@@ -1,0 +1,20 @@
+# Release 1.3's base ECO of the tile, last step: the threshold swaps of ECO 1 on any near miss of the final
+# database, which change no wire.
+set build $::env(R13_BUILD)
+set db $build/final.odb
+source flow/sth_tile/setup.tcl
+set build $::env(R13_BUILD)
+source flow/sth_tile/scenes.tcl
+source flow/sth_tile/reports.tcl
+source flow/spares/reports.tcl
+read_spef $build/final.spef
+read_constraints
+
+source flow/sth_tile/vt_swap.tcl
+
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build/final.v
+report_stream_ports final
+report_design_area
+report_scenes
