@@ -7,6 +7,8 @@ import sys
 
 FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL|SRAM)$")
 FILL = re.compile(r"^(FILLER|DECAP)")
+# release 1.3's spare clusters, which are counted apart from the function's cells
+SPARE = re.compile(r"^spare_c\d+_")
 TAP = re.compile(r"^TAPCELL")
 FLAVOUR_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 SLVT_LIMIT = 0.35
@@ -27,7 +29,7 @@ def masters_of_def(text, path):
         words = entry.split()
         if words[0] != "-" or len(words) < 3:
             raise Unreadable(f"{path}: cannot read component {entry.strip()[:80]!r}")
-        masters.append(words[2])
+        masters.append((words[2], words[1]))
     if len(masters) != int(found.group(1)):
         raise Unreadable(f"{path}: {len(masters)} components read, {found.group(1)} declared")
     return masters
@@ -49,10 +51,10 @@ def masters_of_verilog(text, path):
         words = statement.split(None, 1)
         if words[0] in ("input", "output", "inout", "wire", "assign", "supply0", "supply1"):
             continue
-        instance = re.fullmatch(r"([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?[A-Za-z_]\w*\s*\((.*)\)", statement, re.S)
+        instance = re.fullmatch(r"([A-Za-z_]\w*)\s+(?:#\s*\(.*?\)\s*)?([A-Za-z_]\w*)\s*\((.*)\)", statement, re.S)
         if not instance:
             raise Unreadable(f"{path}: cannot read {statement[:80]!r}")
-        masters.append(instance.group(1))
+        masters.append((instance.group(1), instance.group(2)))
     return masters
 
 
@@ -69,9 +71,11 @@ def masters_of(path):
 
 
 def count(path):
-    tally = {"cells": 0, "RVT": 0, "LVT": 0, "SLVT": 0, "SRAM": 0, "taps": 0, "fill": 0, "blocks": {}}
-    for master in masters_of(path):
-        if TAP.match(master):
+    tally = {"cells": 0, "RVT": 0, "LVT": 0, "SLVT": 0, "SRAM": 0, "taps": 0, "fill": 0, "spares": 0, "blocks": {}}
+    for master, name in masters_of(path):
+        if SPARE.match(name):
+            tally["spares"] += 1
+        elif TAP.match(master):
             tally["taps"] += 1
         elif FILL.match(master):
             tally["fill"] += 1
@@ -88,7 +92,8 @@ def summary(path, tally):
     shares = ", ".join(f"{name} {tally[name]} ({100 * tally[name] / max(cells, 1):.1f}%)"
                        for name in ("RVT", "LVT", "SLVT", "SRAM") if tally[name] or name != "SRAM")
     blocks = ", ".join(f"{number} {master}" for master, number in tally["blocks"].items()) or "no blocks"
-    return f"{path}: {cells} cells, {shares}; {tally['taps']} taps, {tally['fill']} fill, {blocks}"
+    return (f"{path}: {cells} cells, {shares}; {tally['spares']} spare cells, {tally['taps']} taps, "
+            f"{tally['fill']} fill, {blocks}")
 
 
 def slvt(arguments):
@@ -118,7 +123,8 @@ def hub_count(arguments):
     total = hub["cells"] + tiles * tile["cells"]
     deviation = 100 * (total - arguments.planned) / arguments.planned
     print(f"cell count: {hub['cells']} in the top + {tiles} x {tile['cells']} in the tiles = {total} placed cells, "
-          f"{arguments.planned} planned, {deviation:+.1f}%; taps {hub['taps'] + tiles * tile['taps']} aside")
+          f"{arguments.planned} planned, {deviation:+.1f}%; taps {hub['taps'] + tiles * tile['taps']} and spare cells "
+          f"{hub['spares']} + {tiles} x {tile['spares']} = {hub['spares'] + tiles * tile['spares']} aside")
     return False
 
 

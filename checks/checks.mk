@@ -111,7 +111,7 @@ VIEWS_BAD := $(CHECKS)/views-bad
 view_check = python3 checks/views.py --top sth_$(1) --netlist $(HANDOFF)/sth_$(1)/sth_$(1).v --lef $(2) --lib SS=$(3) \
   $(foreach corner,TT FF,--lib $(corner)=$(HANDOFF)/sth_$(1)/sth_$(1)_$(corner).lib) \
   --sdc func=$(HANDOFF)/sth_$(1)/sth_$(1).func.sdc --sdc shift=$(HANDOFF)/sth_$(1)/sth_$(1).shift.sdc \
-  --signoff signoff/sth_$(1).toml
+  --signoff signoff/sth_$(1).toml $(if $(HANDOFF_SPARES),--spares $(HANDOFF)/sth_$(1)/sth_$(1)_spares.tsv)
 
 .PHONY: handoff-views handoff-views-bad-input
 

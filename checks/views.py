@@ -230,6 +230,65 @@ def judge_arcs(label, pins, mode, needs, clock_ports):
     return problems
 
 
+def spare_instances(path, top):
+    """The netlist's cells named spare_*: master and pin connections."""
+    with open(path) as handle:
+        text = handle.read()
+    found = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule\b", text, re.S)
+    if not found:
+        raise Unreadable(f"{path}: no module {top}")
+    body = found.group(1)
+    cells = {}
+    for master, name, pins in re.findall(r"^\s*(\S+)\s+(spare_\S+)\s*\((.*?)\);", body, re.M | re.S):
+        cells[name] = (master, dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", pins)))
+    nets = set(re.findall(r"^\s*wire\s+(?:\[[^]]*\]\s*)?(\S+)\s*;", body, re.M))
+    nets = {net.lstrip("\\") for net in nets}
+    return cells, nets
+
+
+def judge_spares(path, netlist, top):
+    """The hand-off's spare list read back against the netlist: every listed spare is a cell of that master whose
+    connected pins are on its tie nets (ties drive them), every spare cell of the netlist is listed, and every
+    leaf net that the list names is a net of the netlist."""
+    cells, nets = spare_instances(netlist, top)
+    label = os.path.basename(path)
+    lines = [line for line in open(path).read().splitlines() if not line.startswith("#")]
+    if not lines:
+        raise Unreadable(f"{path}: empty")
+    header = lines[0].split("\t")
+    for column in ("instance", "master", "tie_net"):
+        if column not in header:
+            raise Unreadable(f"{path}: no column {column}")
+    leaves = [index for index, column in enumerate(header) if column.startswith("leaf_")]
+    if not leaves:
+        raise Unreadable(f"{path}: no leaf column")
+    problems = []
+    listed = set()
+    for number, line in enumerate(lines[1:], 2):
+        row = dict(zip(header, line.split("\t")))
+        if len(row) != len(header):
+            raise Unreadable(f"{path}:{number}: {len(row)} fields, {len(header)} expected")
+        name = row["instance"]
+        listed.add(name)
+        if name not in cells:
+            problems.append(f"{label}: {name} is no cell of the netlist")
+            continue
+        master, pins = cells[name]
+        if master != row["master"]:
+            problems.append(f"{label}: {name} is {master} in the netlist, {row['master']} in the list")
+        ties = set(row["tie_net"].split(","))
+        for pin, net in pins.items():
+            if net and net not in ties:
+                problems.append(f"{label}: {name}/{pin} is on {net}, not on its tie net {row['tie_net']}")
+        for index in leaves:
+            net = line.split("\t")[index].split(" ")[0]
+            if net not in nets:
+                problems.append(f"{label}: {name}'s {header[index]} {net} is no net of the netlist")
+    for name in sorted(set(cells) - listed):
+        problems.append(f"{label}: the netlist's {name} is not listed")
+    return problems, len(listed), len(leaves)
+
+
 def main():
     parser = argparse.ArgumentParser(description="reads a level's hand-off views back against its netlist and modes")
     parser.add_argument("--top", required=True)
@@ -238,6 +297,7 @@ def main():
     parser.add_argument("--lib", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--signoff", help="sign-off configuration, whose unread inputs need no arcs")
+    parser.add_argument("--spares", help="the level's spare list (release 1.3), read back against the netlist")
     options = parser.parse_args()
 
     problems = []
@@ -264,6 +324,11 @@ def main():
             problems += compare_pins(label, pins, ports)
             for mode, (needs, clock_ports) in modes.items():
                 problems += judge_arcs(label, pins, mode, needs, clock_ports)
+        spares = ""
+        if options.spares:
+            found, count, clocks = judge_spares(options.spares, options.netlist, options.top)
+            problems += found
+            spares = f", {count} spare cells with the leaves of {clocks} clocks"
     except (Unreadable, OSError, tomllib.TOMLDecodeError) as error:
         print(f"views FAIL: {error}")
         return 1
@@ -276,7 +341,7 @@ def main():
         return 1
     clocked = ", ".join(f"{count} clocked ports in {mode}" for mode, count in counted.items())
     print(f"views PASS: {options.top}, {len(ports)} ports in LEF and {len(options.lib)} corners, {clocked}, "
-          f"unread inputs {len(unread)}")
+          f"unread inputs {len(unread)}{spares}")
     return 0
 
 
