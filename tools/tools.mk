@@ -42,6 +42,27 @@ log_file: 'eqcheck.log'
 endef
 export equivalence_job
 
+# two netlists of one design, the golden in in/golden.v, with no reference boxes or synthesis hints
+define netlist_equivalence_job
+input_paths:
+  - ['in/golden.v']
+  - ['in/net.v']
+verilog_design1_top: '$(EQ_TOP)'
+verilog_design2_top: '$(EQ_TOP)'
+liberty_files: [$(call comma_list,$(EQ_LIBS))]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: [$(call comma_list,$(EQ_CLOCKS))]
+constants: {$(EQ_CONSTANTS)}
+control_rule: off
+threads: $(THREADS)
+budget_wall_s: $(EQ_BUDGET_S)
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+endef
+export netlist_equivalence_job
+
 comma := ,
 empty :=
 space := $(empty) $(empty)
