@@ -80,8 +80,24 @@ $(R13)/.tile-built: $(R13)/.tile flow/sth_tile/views.tcl flow/sth_tile/gds.py
 	$(R13_MAKE) gds views
 	touch $@
 
-r13-equivalence: $(R13)/.tile
-	$(R13_MAKE) equivalence
+# tile: the placed netlist with its spares against release 1.2's final netlist, scan held off and its outputs left
+# out; sign-off's rtl check proves the final netlist against the patched RTL
+R13_EQ := $(R13)/equivalence
+r13-equivalence: $(R13)/equivalence.pass
+
+$(R13)/equivalence.pass: EQ_TOP := sth_tile
+$(R13)/equivalence.pass: EQ_LIBS := $(SS_LIBS)
+$(R13)/equivalence.pass: EQ_CLOCKS := clk_strm clk_shift clk_apb clk_scan
+$(R13)/equivalence.pass: EQ_CONSTANTS := scan_en: 0
+$(R13)/equivalence.pass: $(R13)/.tile flow/sth_tile/r13_equivalence.tcl flow/lib/strip_ports.tcl $(TILE_FLOW)
+	rm -rf $(R13_EQ) && mkdir -p $(R13_EQ)/in
+	EQUIVALENCE_DB=$(ECO_TILE)/final.odb STRIPPED_NETLIST=$(R13_EQ)/in/golden.v \
+	  $(LAYOUT) -log $(R13_EQ)/golden.log flow/sth_tile/r13_equivalence.tcl > /dev/null
+	EQUIVALENCE_DB=$(R13_TILE)/place.odb STRIPPED_NETLIST=$(R13_EQ)/in/net.v \
+	  $(LAYOUT) -log $(R13_EQ)/net.log flow/sth_tile/r13_equivalence.tcl > /dev/null
+	printf '%s\n' "$$netlist_equivalence_job" > $(R13_EQ)/job.yaml
+	cd $$(readlink -f $(R13_EQ)) && $(EQUIVALENCE) job.yaml > run.log 2>&1; status=$$?; tail -n 5 run.log; exit $$status
+	touch $@
 
 # hub: release 1.2's routed hub before fill, which is release 1.1's, with its other files kept
 $(R13_HUB)/.kept: $(HUB)/eco.odb $(R13_ROOT)/.root
