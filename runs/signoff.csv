@@ -59,3 +59,18 @@ sth_tile_eco1,setup_slack_ns,0.002437
 sth_tile_eco1,synth_cells,14900
 sth_tile_eco1,timed_endpoints,26152
 sth_tile_eco1,wire_length_um,141778
+sth_tile_r13,bench_cycles_per_shift,4
+sth_tile_r13,bench_unicast_cycles_per_shift,32
+sth_tile_r13,cell_area_um2,3753.96
+sth_tile_r13,core_area_um2,6067.61
+sth_tile_r13,die_area_um2,6429.2
+sth_tile_r13,excepted_endpoints,6364
+sth_tile_r13,exceptions,17
+sth_tile_r13,hold_slack_ns,0.003439
+sth_tile_r13,max_delays_ns,15
+sth_tile_r13,period_ns,1
+sth_tile_r13,power_mw,4.68744
+sth_tile_r13,setup_slack_ns,0.002778
+sth_tile_r13,synth_cells,14900
+sth_tile_r13,timed_endpoints,26152
+sth_tile_r13,wire_length_um,142042
