@@ -21,10 +21,8 @@ REFERENCE_REMOVE = $(foreach port,$(REF_REMOVE),--remove-port $(port))
 EQUIVALENCE = eqcheck --config
 EQ_BUDGET_S := 3600
 
-define equivalence_job
-input_paths:
-  - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/net.v', 'in/ref.v.boxes']
+# the job's settings, around the synthesis hints of a job against the RTL
+define equivalence_settings
 verilog_design1_top: '$(EQ_TOP)'
 verilog_design2_top: '$(EQ_TOP)'
 liberty_files: [$(call comma_list,$(EQ_LIBS))]
@@ -34,11 +32,22 @@ coarse_cells: true
 clock: [$(call comma_list,$(EQ_CLOCKS))]
 constants: {$(EQ_CONSTANTS)}
 control_rule: off
-hints: ['in/stages']
+endef
+
+define equivalence_outputs
 threads: $(THREADS)
 budget_wall_s: $(EQ_BUDGET_S)
 report_json: 'report.json'
 log_file: 'eqcheck.log'
+endef
+
+define equivalence_job
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+$(equivalence_settings)
+hints: ['in/stages']
+$(equivalence_outputs)
 endef
 export equivalence_job
 
@@ -47,19 +56,8 @@ define netlist_equivalence_job
 input_paths:
   - ['in/golden.v']
   - ['in/net.v']
-verilog_design1_top: '$(EQ_TOP)'
-verilog_design2_top: '$(EQ_TOP)'
-liberty_files: [$(call comma_list,$(EQ_LIBS))]
-mode: replace
-golden_x: free
-coarse_cells: true
-clock: [$(call comma_list,$(EQ_CLOCKS))]
-constants: {$(EQ_CONSTANTS)}
-control_rule: off
-threads: $(THREADS)
-budget_wall_s: $(EQ_BUDGET_S)
-report_json: 'report.json'
-log_file: 'eqcheck.log'
+$(equivalence_settings)
+$(equivalence_outputs)
 endef
 export netlist_equivalence_job
 
