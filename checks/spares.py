@@ -154,14 +154,16 @@ def read_mix(path):
     return mix
 
 
+def read_level(args):
+    pins = read_lef(args.lef)
+    comps, nets = read_def(args.def_file)
+    header, rows = read_list(args.list)
+    return pins, read_sizes(args.lef), comps, nets, pin_nets(nets), header, rows, clusters_of(comps)
+
+
 def check(args):
     mix = read_mix(args.mix)
-    pins = read_lef(args.lef)
-    sizes = read_sizes(args.lef)
-    comps, nets = read_def(args.def_file)
-    net_of = pin_nets(nets)
-    header, rows = read_list(args.list)
-    clusters = clusters_of(comps)
+    pins, sizes, comps, nets, net_of, header, rows, clusters = read_level(args)
     problems = []
     if not clusters:
         raise Failure(f"{args.def_file}: no spare cell")
@@ -311,12 +313,7 @@ def leaves(comps, nets, pins, net_of):
 
 
 def spare_list(args):
-    pins = read_lef(args.lef)
-    sizes = read_sizes(args.lef)
-    comps, nets = read_def(args.def_file)
-    net_of = pin_nets(nets)
-    header, rows = read_list(args.list)
-    clusters = clusters_of(comps)
+    pins, sizes, comps, nets, net_of, header, rows, clusters = read_level(args)
     found = leaves(comps, nets, pins, net_of)
     clocks = sorted({roots for roots, _ in found.values()})
     if not clocks:
