@@ -29,6 +29,21 @@ sth_hub_eco1,setup_slack_ns,0.0044
 sth_hub_eco1,synth_cells,2758
 sth_hub_eco1,timed_endpoints,8300
 sth_hub_eco1,wire_length_um,189077
+sth_hub_r13,bench_cycles_per_shift,4
+sth_hub_r13,bench_unicast_cycles_per_shift,32
+sth_hub_r13,cell_area_um2,1471.66
+sth_hub_r13,core_area_um2,60691
+sth_hub_r13,die_area_um2,62081.3
+sth_hub_r13,excepted_endpoints,5794
+sth_hub_r13,exceptions,23
+sth_hub_r13,hold_slack_ns,0.004802
+sth_hub_r13,max_delays_ns,20
+sth_hub_r13,period_ns,1
+sth_hub_r13,power_mw,41.5769
+sth_hub_r13,setup_slack_ns,0.00439
+sth_hub_r13,synth_cells,2758
+sth_hub_r13,timed_endpoints,8300
+sth_hub_r13,wire_length_um,189250
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
 sth_tile,cell_area_um2,3614.86
