@@ -13,7 +13,9 @@ timing views and GDS. The positions and insertion delays below hold for both
 releases: run 040 measured the same pin table and the same insertion delays
 as run 035, but for the ``clusN_shift_clk`` pins, which come 0.2 to 0.4 ps
 later (797.7, 572.3 and 446.3 ps at SS, TT and FF). The power, the shift
-windows and the channel lengths are release 1.2's (run 040).
+windows and the channel lengths are release 1.2's (run 040). Release 1.3
+adds spare cells and decap to both levels and changes nothing else that the
+chip sees (Spare cells, below).
 
 Placement at the chip top
 -------------------------
@@ -432,6 +434,9 @@ Views
    * - SDC, func and shift
      - hub, tile
      - constraints/
+   * - Spare list (release 1.3)
+     - hub, tile
+     - make, from the final DEF (Spare cells, below)
 
 ``make handoff`` builds them and collects them, named by level, in
 build/handoff/sth_tile and build/handoff/sth_hub, with the scan channel
@@ -444,6 +449,63 @@ it as a generated clock of ``clk_test``, divided by four. ``make
 handoff-views`` reads every view back against the final netlist and the
 constraints of both modes (runs 035 and 040). The flow that builds these views, and
 their state, are described in the README and runs/.
+
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 adds spare cells and decap to both levels and keeps release
+1.2's function, pins, outline, bumps, cells, placement and clock trees
+(doc/plan.rst, Spare cells and decap). Each level has spare clusters of 18
+cells: two SDFHx1 flops, an ICGx1 clock gate, two each of
+NAND2x1, NOR2x1, XOR2x2 and INVx1, an AOI22x1, an OAI22x1, a BUFx4, two BUFx2
+and a TIELOx1 and TIEHIx1 that hold every input. No output is connected and
+every spare cell is dont_touch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Spare cells
+     - Farthest register from a cluster
+     - Decap cells and area
+   * - sth_tile
+     - 18
+     - 324
+     - 18.6 um
+     - 11,829, 2,035 um2
+   * - sth_hub
+     - 12 (11 in the west column, 1 at the row-turn station)
+     - 216
+     - 31.0 um
+     - 19,214, 5,224 um2
+
+The figures are run 042's. The top's 31.0 um misses the 20 um asked for
+release 1.3, since its column is packed, so its clusters stand at the
+column's ends and at the spine channel's west end.
+
+``make r13-handoff`` (part of ``make signoff``) writes each level's spare
+list beside its views (sth_tile_spares.tsv and sth_hub_spares.tsv), and the
+views check reads it
+back against the hand-off netlist. A row is one spare cell: its instance,
+master, place (lower-left corner, um), cluster, tie net and dont_touch flag,
+and for each clock the cluster's nearest ungated leaf net with the distance
+from the cluster's centre to that net's nearest scan flop. A clock is named
+by the roots that its leaf reaches through the clock muxes (for the tile,
+``clk_scan+clk_strm``, ``clk_scan+clk_shift`` and ``clk_apb+clk_scan``; for
+the top, its two clocks with the test phase ``u_phase_gen.q0``). In the tile
+the nearest clk_strm leaf lies within 11 um of every cluster, the nearest
+clk_shift leaf within 44 um and the nearest clk_apb leaf within 67 um.
+
+A metal change uses a spare as doc/plan.rst (Using a spare) describes. It
+alters metal and via layers only, reads the final database with decap and
+fill in place, cuts the spare's inputs from the tie, clocks a spare flop
+from a listed leaf, from a gated bank's own net or from the cluster's clock
+gate with its test enable on the level's scan enable, and puts every used
+flop into a chain with its SE on the scan enable. The chain and channel
+descriptions must then be traced again. The hand-off netlists leave out
+decap and fill, which stand in the DEF and GDS only.
 
 Chain descriptions
 ------------------
