@@ -51,5 +51,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 041,sth_tile,signoff,0.002,0.000,0.001,,0,3711.2,19607
 041,sth_hub,signoff,0.004,0.000,0.005,,0,1443.1,13869
 041,sth_hub,flat,0.021,0.000,0.005,,,,
-042,sth_tile,base-eco,0.007,0.000,0.003,,0,3754.0,19931
+042,sth_tile,base-eco,0.004,0.000,0.003,,0,3754.0,19931
 042,sth_hub,base-eco,0.003,0.000,0.004,,0,1471.7,14085
