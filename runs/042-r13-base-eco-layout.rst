@@ -9,7 +9,10 @@ Trials
 ------
 
 Four trial layouts came before this one. Each was read against the spare
-check, and each fix went into the next.
+check, and each fix went into the next. The goals in the sign-off
+configurations were written from the plan after trial 1 and before any
+sign-off run; trial 1's frozen figures (306 cells added, 72 nets rerouted)
+were in hand then.
 
 .. list-table::
    :header-rows: 1
