@@ -53,3 +53,9 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 041,sth_hub,flat,0.021,0.000,0.005,,,,
 042,sth_tile,base-eco,0.004,0.000,0.003,,0,3754.0,19931
 042,sth_hub,base-eco,0.003,0.000,0.004,,0,1471.7,14085
+043,sth_tile,signoff,0.003,0.000,0.003,,0,3754.0,19931
+043,sth_hub,signoff,0.004,0.000,0.005,,0,1471.7,14085
+043,sth_hub,flat,0.020,0.000,0.005,,,,
+044,sth_tile,signoff,0.003,0.000,0.003,,0,3754.0,19931
+044,sth_hub,signoff,0.004,0.000,0.005,,0,1471.7,14085
+044,sth_hub,flat,0.020,0.000,0.005,,,,

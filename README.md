@@ -7,7 +7,8 @@ identical hardened tiles (`sth_tile`), one per cluster, sit under a top
 stream word, decompresses it into its cluster's 256 scan chains, compacts the
 responses to 32 bits, compares them on chip against streamed expected and
 mask bits, and keeps sticky pass and fail status and, from ECO 1, a record of
-its first fail. The kit is ASAP7 and the stream clock runs at 1.0 GHz.
+its first fail. From release 1.3 both levels carry spare cells and decap for
+changes in metal alone. The kit is ASAP7 and the stream clock runs at 1.0 GHz.
 
 ![routed hub: tiles T0 to T3 north, T7 to T4 south, the west column and the spine](runs/img/sth_hub_small.png)
 
@@ -22,103 +23,142 @@ integration in [doc/integration.rst](doc/integration.rst).
 |---|---|---|---|
 | 1.0 | 8dcb311 | RTL frozen at a81e927 with the clock gating of 97940bb | run 031; flat timing missed hold, listed as pending |
 | 1.1 | c7c56d5 | as 1.0, with the tile's hold margin between its two clocks (c3fba87) | run 035, both levels SIGNOFF PASS; `--release` PASS (tile run 035, hub run 037) |
-| 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | run 040, both ECO levels SIGNOFF PASS and `--release` PASS, in two calls of `make signoff` |
+| 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | runs 040 and 041, both ECO levels SIGNOFF PASS and `--release` PASS; one call of `make signoff` in run 041 |
+| 1.3 | RELEASE13 | release 1.2 with spare cells and decap at both levels | run 044, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 043) |
 
-Release 1.1 stays buildable as it is. Its RTL and layout scripts are not
-edited (its make rules and sign-off configurations were rearranged around
-the ECO, with the same steps and checks), `make` builds its databases, and
-`make signoff-release-1.1` runs its sign-off. Run 040 rebuilt release 1.1's
-tile and hub from a clean clone, and their final DEFs equal run 035's byte
-for byte. Release 1.2 is made from those databases by ECO 1.
+Releases 1.1 and 1.2 stay buildable as they are. Their RTL is not edited,
+and their layout scripts in one place only: ECO 1's threshold swap moved
+into a file of its own, which ECO 1's last step sources. Their make rules and
+sign-off configurations were rearranged around the ECOs, with the same steps
+and checks. `make` builds release 1.1's databases, and `make
+signoff-release-1.1` and `make signoff-release-1.2` run their sign-offs. Run
+041 rebuilt releases 1.1 and 1.2 from a clean clone, and their final DEFs
+equal run 040's byte for byte (run 040's release 1.1 equals run 035's); run
+044 rebuilt them again, with the swap in its own file, byte for byte.
+Release 1.2 is made from release 1.1's databases by ECO 1, and release 1.3
+from release 1.2's by the base ECO.
 
 ## State
 
-Release 1.2 is commit e70db03, which builds the design of commit 58f68f5:
-release 1.1 with ECO 1. The commits after it add only this line and the
-records. Release 1.1 (commit c7c56d5) stays signed off as runs
-035 and 037 give it.
+Release 1.3 is commit RELEASE13, which builds the design of commit 27eb826:
+release 1.2 with spare cells and decap at both levels. The commits after it
+add only this line and the records. Releases 1.1 (c7c56d5) and 1.2
+(e70db03) stay signed off as their runs give them.
 
-Signed off: both levels of release 1.2. `make -j 3 signoff` ran from a
-clean clone of 58f68f5 with an empty build folder (run 040). Its first call
-built release 1.1's databases and the ECO, and the ECO tile's whole sign-off
-(`signoff/sth_tile_eco1.toml`) ended in SIGNOFF PASS (29 checks, lock, frozen
-table, goals and record compared). The hub's sign-off with the ECO tiles
-passed 30 checks and failed the record check alone, because runs/signoff.csv
-had no row for the hub's power, and make stopped after 95 minutes. The row
-was recorded from that build, and a second call of `make -j 3 signoff` in the
-same clone remade nothing before the hub's sign-off, which then ended in
-SIGNOFF PASS (31 checks, lock, frozen table, levels and record compared), and
-ran the shift windows and the integration figures. The `--release` runs of
-both ECO levels on that build passed. Release 1.2 has therefore passed in two
-calls of `make signoff`, not in one, and a single call from a clean clone of
-the release commit is the next run to make.
+Signed off: both levels of release 1.3. `make -j 3 signoff` ran once from a
+clean clone of 27eb826, a sibling of the project's tree, with an empty build
+folder (run 044). It built releases 1.1 and 1.2 and the base ECO of both
+levels, ran the tile's whole sign-off (`signoff/sth_tile_r13.toml`) beside
+the hand-off, the own checks, the flat timing and the equivalence, then the
+hub's (`signoff/sth_hub_r13.toml`), the shift windows and the integration
+figures, and ended by itself with exit 0 after 2 h 24 min. The tile ended in
+SIGNOFF PASS (29 checks) and the hub in SIGNOFF PASS (31 checks), with the
+lock, the frozen tables against release 1.2, the goals and the record
+compared in both. The `--release` runs of both levels passed on the working
+tree's build of the same design (run 043), whose final DEFs run 044 repeated
+byte for byte.
 
-The flat timing of both ECO levels passes in both modes at SS and FF, the
+The spare check passes at both levels against the plan's reach, 20 um in the
+tile and 36 um in the top; the top misses the 20 um that was asked (below).
+The flat timing of both levels passes in both modes at SS and FF, the
 project's own checks pass on the final netlists, and nothing stands in
 [signoff/pending](signoff/pending). CI (`make ci`) passed 15 of 15 steps in
-24 minutes in a clean clone of 58f68f5, with 4 threads a run and run 040
-beside it (run 039).
+26 minutes in a clean clone of 27eb826, with 4 threads a run (run 043). It
+does not run the spare check, which needs a layout.
 
-Changes since release 1.1:
+Changes since release 1.2:
 
-- ECO 1, the first-fail record (below), at the tile's RTL, model and bench
-  through `eco/first_fail.patch`, with the layout ECO of the tile and the
-  hub's new GDS and views.
-- The hub's sign-off counts each tile at the power of the tile's own
-  sign-off, and make fails when its power files differ (run 037).
-- Each level's sign-off configuration keeps its shared parts in files of its
-  own, so that the ECO's configurations include them.
-- `make signoff` runs the hub's sign-off before the shift windows, and
-  release 1.1's sign-off is `make signoff-release-1.1`.
+- Spare clusters at both levels, 18 in each tile and 12 in the top, of 18
+  cells each (two scan flops, a clock gate, gates, buffers and two ties),
+  with every input tied, no output connected and every cell dont_touch, and
+  decap in the gaps where the routing rules allow it (doc/plan.rst, Spare
+  cells and decap; review rows B1 to B5 and C1 to C25).
+- The base ECO (`flow/spares/`, `flow/sth_tile/r13_*.tcl`,
+  `flow/sth_hub/r13_base.tcl`, rules in `eco/r13.mk`) on release 1.2's
+  final tile and routed hub, every release cell locked, with ECO 1's
+  threshold swap as the tile's last step.
+- Own checks: the spare check with two bad inputs (`checks/spares.py`), the
+  hand-off spare lists read back by the views check, the spares counted
+  apart in the cell count, and the placed tile proved equal to release 1.2's
+  final netlist.
+- `make signoff` signs off release 1.3; release 1.2's sign-off is
+  `make signoff-release-1.2`.
+- The specification says how ECO 1's new flops were stitched: shared evenly
+  over the eight chains.
 
 ## Targets and results
 
-Figures of release 1.2 as built, from run 040 (make signoff from a clean clone
-of 58f68f5) unless the row names another run.
+Figures of release 1.3 as built, from run 044 (make signoff from a clean
+clone of 27eb826) unless the row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 040, bench `test=workload` |
-| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 040, bench `test=unicast` |
-| Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists | 040 |
-| Coverage, lines and branches | at least 90% | 99.6% and 98.9% (tile), 98.7% and 98.4% (hub) | 040 |
-| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 100% and 90% (hub) | 040 |
-| Setup and hold slack, SS and FF, both modes, tile | not negative | +2.4 ps and +0.8 ps | 040 |
-| Setup and hold slack, SS and FF, both modes, hub | not negative | +4.4 ps and +4.8 ps | 040 |
-| Flat timing of both levels, setup and hold | not negative | setup +21 ps (func, SS), hold +5 ps (shift, FF) | 040 |
-| Static IR drop, tile | at most 0.6% | 0.19% (func), 0.04% (shift) | 040 |
-| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.32% (shift) | 040 |
-| Power, broadcast compare and shift | none | 4.69 and 1.56 mW (tile), 41.6 and 13.3 mW (hub) | 040 |
-| Shift power, peak 2.5 ns window | none | 30.53 mW at test_ph0, 6.3% over the period's mean (91.0 mW if all tiles shared one phase) | 040 |
-| Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 040 |
+| Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 044, bench `test=workload` |
+| Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 044, bench `test=unicast` |
+| Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists | 044 |
+| Coverage, lines and branches | at least 90% | 99.6% and 98.9% (tile), 98.7% and 98.4% (hub) | 044 |
+| Mutants caught, all and control | 85% and 70% | 93.3% and 90% (tile), 100% and 90% (hub) | 044 |
+| Setup and hold slack, SS and FF, both modes, tile | not negative | +2.8 ps and +3.4 ps | 044 |
+| Setup and hold slack, SS and FF, both modes, hub | not negative | +4.4 ps and +4.8 ps | 044 |
+| Flat timing of both levels, setup and hold | not negative | setup +20 ps (func, SS), hold +5 ps (shift, FF) | 044 |
+| Static IR drop, tile | at most 0.6% | 0.19% (func), 0.04% (shift) | 044 |
+| Static IR drop, hub | at most 1.8% | 0.86% (func), 0.32% (shift) | 044 |
+| Power, broadcast compare and shift | none | 4.69 and 1.56 mW (tile), 41.6 and 13.3 mW (hub) | 044 |
+| Shift power, peak 2.5 ns window | none | 30.53 mW at test_ph0, 6.3% over the period's mean (91.0 mW if all tiles shared one phase) | 044 |
+| Die area, tile and hub | at most 7,713 and 73,418 um2 | 6,429 and 62,081 um2 | 044 |
 | Channels between and beside the tiles | at most 12 um | 11.88 um spine, 4.03 um beside | 039 (`make ci`) |
-| Placed cells, hub with eight tiles | about 204,000 | 170,725 in the final netlists (16.3% under) | 040 |
-| SLVT share | at most 35% | 0.8% (tile), 8.5% (hub) | 040 |
-| Chain balance, tile and top | within 5% | 0.25% (785 to 787 flops) and 0.6% | 040 |
-| Scan shift through the four channels | 0 bits wrong | 0 bits wrong in 4 channels of 12,732 to 12,699 shifts | 040 |
-| ECO 1 size: cells added, removed, moved; nets rerouted | at most 1,500, 600, 0; 3,000 | 1,133, 216, 0; 2,107 (27 cells resized) | 040 |
-| Frozen tables against release 1.1 | pass | tile: ports, pins, pin order, outline, placement, clock tree; hub: also netlist | 040 |
-| Sign-off of the ECO tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS | 040 |
-| Sign-off of the hub with the ECO tiles | SIGNOFF PASS | SIGNOFF PASS, 31 checks, in the second call (see State); `--release` PASS | 040 |
+| Placed cells, hub with eight tiles | about 204,000 | 170,725 of the function in the final netlists (16.3% under), and 2,808 spare cells apart | 044 |
+| SLVT share | at most 35% | 0.8% (tile), 8.5% (hub) | 044 |
+| Chain balance, tile and top | within 5% | 0.25% (785 to 787 flops) and 0.6% | 044 |
+| Scan shift through the four channels | 0 bits wrong | 0 bits wrong in 4 channels of 12,732 to 12,699 shifts | 044 |
+| Spare reach, every register to a cluster | 20 um asked; plan 20 um (tile), 36 um (top) | 18.6 um (tile), 31.0 um (top; listed miss of the 20 um) | 044 |
+| Spare cells and clusters | about 1.5 to 2% of each level's cells | 324 in 18 clusters (1.65%, tile), 216 in 12 (1.56%, top) | 044 |
+| Decap cells and area | where the routing rules allow | 11,829 and 2,035 um2 (tile), 19,214 and 5,224 um2 (top) | 042 |
+| Base ECO size, tile: cells added, removed, moved, resized; nets rerouted | at most 400, 0, 0, 50; 300 | 324, 0, 0, 14; 81 | 044 |
+| Base ECO size, hub: cells added, removed, moved, resized; nets rerouted | at most 300, 0, 0, 0; 300 | 216, 0, 0, 0; 60 | 044 |
+| Frozen tables against release 1.2 | pass | ports, pins, pin order, outline, placement, clock tree and logic, at both levels | 044 |
+| Sign-off of the release 1.3 tile | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS (run 043) | 044 |
+| Sign-off of the release 1.3 hub | SIGNOFF PASS | SIGNOFF PASS, 31 checks; `--release` PASS (run 043) | 044 |
 
 Open items and known weaknesses:
 
-- Release 1.2's `make signoff` passed in two calls in one clean clone (run
-  040): the first stopped at the hub's record check, since runs/signoff.csv
-  had no row for the hub's power. One call from a clean clone of the release
-  commit has not been made.
-- The hub holds 170,725 cells with its tiles in the final netlists, 16.3%
-  under the 204,000 planned, since the clock gates removed every tile's hold
-  multiplexers and storage resets. No logic is added to reach a size.
-- The ECO tile's hold slack at FF in func mode is +0.8 ps, on the stream
-  input ports, whose window between setup at SS and hold at FF is a few ps
-  wide. The choice of the register at the mean clock arrival, from which the
-  port budgets count, moved both by up to 6 ps when the ECO moved the mean
-  (run 038). Flat timing keeps +5 ps of hold.
-- The ECO doubled the tile's clock skew (35 to 72 ps, from the new flops
+- The top's spares miss the 20 um that release 1.3 set out to give: its
+  farthest register lies 31.0 um from a cluster (the plan's figure for the
+  top is 36 um, which the spare check holds). The west column holds every
+  register of the top and is packed, with no free run for a flop between y =
+  9 and 59 um or between 71 and 104 um, and release 1.3 moves no release
+  cell, so its clusters stand at the column's ends and at the spine
+  channel's west end. Four trial layouts led there (run 042). Meeting 20 um
+  would need room in the column, which only a placement change can make.
+- The project's equivalence proof against the RTL ends undecided on routed
+  netlists: on release 1.3's placed tile and on release 1.2's final tile
+  alike (run 042). Release 1.3's placed tile is proved equal to release
+  1.2's final netlist instead, and the sign-off's `rtl` and `equiv` checks
+  prove the final netlists against the patched RTL and its synthesis.
+- No metal change has been made with the spares, so the way of using them
+  (doc/plan.rst, Using a spare) is unexercised. The nearest ungated leaf of
+  clk_apb lies up to 67 um from a tile cluster and that of clk_shift up to
+  44 um, farther than the reach.
+- The decap cells have no Liberty view, so their leakage and capacitance are
+  not modelled, and no dynamic drop analysis runs. The hand-off netlists are
+  logical and leave decap and fill out; no physical netlist for a chip LVS
+  is written.
+- The spare check reads ties and open outputs from the DEF, and the
+  dont_touch flag from the spare list that the layout writes from its
+  database. CI does not run it, since it needs a layout.
+- The hub holds 170,725 cells of the function with its tiles in the final
+  netlists, 16.3% under the 204,000 planned, since the clock gates removed
+  every tile's hold multiplexers and storage resets. No logic is added to
+  reach a size, and the spares are counted apart.
+- The stream input ports remain the tile's thinnest margins (setup +2.8 ps
+  at SS, hold +3.4 ps at FF). The choice of the register at the mean clock
+  arrival, from which the port budgets count, moved both by up to 6 ps in
+  ECO 1 (run 038).
+- ECO 1 doubled the tile's clock skew (35 to 72 ps, from the new flops
   behind their leaf buffers) and added 12.6 mm of wire, most of it in scan
-  hops from the new flops to chains whose strips lie far from them. No limit
-  bounds either.
+  hops from the new flops to chains whose strips lie far from them, since
+  the flops were shared evenly over the chains for balance. No limit bounds
+  either, and release 1.3 keeps both.
 - The sign-off's bench does not reach the top of the pattern count (it would
   take about 210 s of its 40 s), so the tile's branch of the saturation
   stays uncovered there. The own saturation run of the compare stage covers
@@ -137,9 +177,10 @@ Open items and known weaknesses:
   inside the hub; the chip top must declare it as a generated clock.
 - The sign-off's DRC deck judges a sample of each die's windows.
 - The bench repeats a seven-line block that frees the fail bits after an
-  overflow in two runs. The ECO's last step walks a path as the release's
-  near-miss step does, in 16 lines of its own, since release 1.1's script is
-  not edited.
+  overflow in two runs. The threshold swap of ECO 1 and release 1.3 walks a
+  path as release 1.1's near-miss step does, in 16 lines of its own, since
+  release 1.1's script is not edited. The two levels' base ECO scripts repeat
+  their final checks, as the levels' finish steps do.
 
 ## ECO 1
 
@@ -206,7 +247,13 @@ A plain `make` builds release 1.1's levels from the committed files into
 | `make eco-equivalence` | the ECO tile's placed netlist proved equal to the patched RTL |
 | `make signoff-eco-tile`, `make signoff-eco-hub` | whole sign-off of each ECO level |
 | `make eco-handoff`, `make eco-own-checks`, `make eco-flat-timing`, `make eco-shift-windows`, `make eco-integration` | the release's checks and hand-off on the ECO levels, with the pattern-count saturation run |
-| `make signoff` | every level that ships (release 1.2), from the sources, in one call: release 1.1's databases, ECO 1, the tile's sign-off beside the hand-off and own checks, the hub's sign-off, then the shift windows |
+| `make signoff-release-1.2` | release 1.2's levels from the sources and their whole sign-off, with its hand-off, own checks, flat timing, shift windows and integration figures |
+| `make r13` | release 1.3's base ECO from release 1.2's databases, which make builds when they are missing: spare clusters, tie routing, decap and fill at both levels, with GDS and views |
+| `make r13-equivalence` | release 1.3's placed tile, spares included, proved equal to release 1.2's final tile netlist |
+| `make r13-spares`, `make r13-spares-bad-input` | the spare check of both levels, and the copies without a cluster that must fail it |
+| `make signoff-r13-tile`, `make signoff-r13-hub` | whole sign-off of each release 1.3 level |
+| `make r13-handoff`, `make r13-own-checks`, `make r13-flat-timing`, `make r13-shift-windows`, `make r13-integration` | the release's checks and hand-off on release 1.3, with each level's spare list read back by the views check |
+| `make signoff` | every level that ships (release 1.3), from the sources, in one call: release 1.1's databases, ECO 1, the base ECO, the tile's sign-off beside the hand-off, own checks, flat timing and equivalence, the hub's sign-off, then the shift windows and integration figures |
 | `make ci` | what CI runs |
 
 The release run is `make -j 3 signoff` in a clean clone with an empty build
@@ -216,8 +263,8 @@ The test command is `make ci` (CI runs it through `.ci/run`).
 ## Tools
 
 The project needs the installed sign-off command `signoff`, which judges
-every level (`signoff run signoff/sth_tile_eco1.toml`, `signoff run
-signoff/sth_hub_eco1.toml` for release 1.2), OpenROAD and KLayout for
+every level (`signoff run signoff/sth_tile_r13.toml`, `signoff run
+signoff/sth_hub_r13.toml` for release 1.3), OpenROAD and KLayout for
 pictures and the GDS merge, Verilator, Python 3, patch and GNU make.
 Synthesis, layout, simulation and equivalence run on the programs named in
 [tools/README.rst](tools/README.rst), which also gives their versions and
