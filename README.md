@@ -24,7 +24,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 | 1.0 | 8dcb311 | RTL frozen at a81e927 with the clock gating of 97940bb | run 031; flat timing missed hold, listed as pending |
 | 1.1 | c7c56d5 | as 1.0, with the tile's hold margin between its two clocks (c3fba87) | run 035, both levels SIGNOFF PASS; `--release` PASS (tile run 035, hub run 037) |
 | 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | runs 040 and 041, both ECO levels SIGNOFF PASS and `--release` PASS; one call of `make signoff` in run 041 |
-| 1.3 | RELEASE13 | release 1.2 with spare cells and decap at both levels | run 044, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 043) |
+| 1.3 | c51e5cf | release 1.2 with spare cells and decap at both levels | run 044, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 043) |
 
 Releases 1.1 and 1.2 stay buildable as they are. Their RTL is not edited,
 and their layout scripts in one place only: ECO 1's threshold swap moved
@@ -40,7 +40,7 @@ from release 1.2's by the base ECO.
 
 ## State
 
-Release 1.3 is commit RELEASE13, which builds the design of commit 27eb826:
+Release 1.3 is commit c51e5cf, which builds the design of commit 27eb826:
 release 1.2 with spare cells and decap at both levels. The commits after it
 add only this line and the records. Releases 1.1 (c7c56d5) and 1.2
 (e70db03) stay signed off as their runs give them.
