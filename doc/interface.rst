@@ -172,7 +172,7 @@ Tile ports
      - in
      - 8
      - clk_apb
-     - offset in the tile window
+     - offset in the tile window; bits 1:0 are ignored
    * - ``apb_pwdata``
      - in
      - 32
@@ -217,7 +217,8 @@ Tile ports
      - in
      - 1
      - clk_strm
-     - high while a new entry is armed
+     - high while a new entry is armed; an APPLY header loads when
+       ``cfg_update`` is high at the clk_strm edge that samples the header
    * - ``cfg_ack``
      - out
      - 1
@@ -365,7 +366,8 @@ Tile registers
      - STATUS
      - R, stream
      - 0
-     - [0] fail, [1] error, [2] pending, [3] loaded since the last apply,
+     - [0] fail, [1] error, [2] pending, [3] the tile has loaded the table
+       last armed (cleared when a new table is armed and by stream reset),
        [4] first-fail record held (ECO 1), [13:8] error causes
        (doc/plan.rst)
    * - 0x44
@@ -399,7 +401,8 @@ each bit, so a read shows the
 stream domain as it was up to three clk_apb cycles earlier. Each sticky bit
 only rises between clears, so every bit read is one that the stream domain
 held. A write to a read-only register (STATUS, FAIL, FIRST_AT, FIRST_MISS)
-completes normally and changes nothing.
+completes normally and changes nothing. So do writes of ID and the hub's
+STATUS and writes of 0 to APPLY and CLEAR. Reads of CLEAR return 0.
 
 FIRST_AT and FIRST_MISS (ECO 1) are read behind the synchronized held flag
 of STATUS bit 4 and never return part of a record (doc/plan.rst, First-fail
@@ -425,6 +428,9 @@ Each of these ends with PSLVERR and changes nothing:
   the setup phase;
 - a CLEAR write still waiting for the stream domain when that domain enters
   reset.
+
+The tile refuses these PATTERN and CAPTURE values and the unnamed offsets of
+its window at its own port. The hub passes them on.
 
 Where requests meet
 -------------------

@@ -195,7 +195,9 @@ The change therefore reaches every tile with the same packet, and every packet
 before the APPLY packet is decoded with the old table at every tile. Before
 the APPLY packet the tester drains the tiles and waits for pending to clear.
 A tile that sees the APPLY header while it still has vectors or responses sets
-its apply error cause, discards them and loads all the same.
+its apply error cause, discards them and loads all the same. A shift already
+started at the load may still reach the cluster, with any head values. Its
+compare is dropped unless it falls in the load's own cycle.
 
 The final result is read from a STATUS packet sent at least 32 idle cycles
 after the last SCAN or DRAIN packet. Its status slot shows pending clear.
@@ -307,7 +309,9 @@ Sticky status and errors
    * - 10
      - gap: a payload word came within C cycles after a pattern's last vector
    * - 11
-     - apply: an APPLY header found vectors or responses in the tile
+     - apply: an APPLY header found vectors or responses in the tile (a
+       partly assembled vector and a shift or compare in the pipeline count;
+       a header that cuts a vector also sets framing)
    * - 12
      - framing: a header or the end of a packet cut a partly assembled vector
    * - 13
