@@ -73,7 +73,7 @@ eco-patch: $(ECO_TILE)/route.odb
 
 # the release's chain table comes with its placement
 $(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/place.odb $(ECO_TILE)/patch.tcl flow/sth_tile/eco1_patch.tcl \
-  $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
+  flow/eco/patch.tcl flow/sth_tile/eco_place_repair.tcl flow/eco/route.tcl $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
 	ECO_BUILD=$(ECO_TILE) ECO_PATCH=$(ECO_TILE)/patch.tcl ECO_CHAINS=$(TILE)/chains.tsv \
 	  $(LAYOUT) -log $(ECO_TILE)/patch.log flow/sth_tile/eco1_patch.tcl > /dev/null || \
 	  { tail -n 30 $(ECO_TILE)/patch.log; exit 1; }
@@ -83,9 +83,9 @@ $(ECO_TILE)/route.odb: $(TILE)/eco.odb $(TILE)/place.odb $(ECO_TILE)/patch.tcl f
 	  { echo "FAIL copy $(ECO_TILE)/frozen.toml into signoff/sth_tile_eco1.frozen.toml"; rm -f $@; exit 1; }
 
 # tile: the last repairs on extracted wires, of the new cells alone
-$(ECO_TILE)/eco.odb: $(ECO_TILE)/route.odb flow/sth_tile/eco1_repair.tcl $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
+$(ECO_TILE)/eco.odb: $(ECO_TILE)/route.odb flow/sth_tile/eco_wire_repair.tcl $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
 	ECO_BUILD=$(ECO_TILE) ECO_START_CELLS=$(ECO_TILE)/start_cells.txt \
-	  $(LAYOUT) -log $(ECO_TILE)/eco.log flow/sth_tile/eco1_repair.tcl > /dev/null || \
+	  $(LAYOUT) -log $(ECO_TILE)/eco.log flow/sth_tile/eco_wire_repair.tcl > /dev/null || \
 	  { tail -n 30 $(ECO_TILE)/eco.log; exit 1; }
 
 # hub: the release's routed hub as it stands, with the ECO tile's views and GDS; its DEF is a copy, which the

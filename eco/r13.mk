@@ -65,12 +65,12 @@ $(R13_TILE)/clusters.tsv: $(ECO)/.final flow/spares/plan.py
 	@mkdir -p $(@D)
 	$(SPARE_PLAN) $(ECO_TILE)/final.def $@
 
-$(R13)/.tile: $(R13_TILE)/.kept $(R13_TILE)/clusters.tsv flow/sth_tile/r13_base.tcl flow/sth_tile/r13_timing.tcl \
-  flow/sth_tile/vt_swap.tcl $(SPARES_TCL) $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
+$(R13)/.tile: $(R13_TILE)/.kept $(R13_TILE)/clusters.tsv flow/sth_tile/r13_base.tcl flow/eco/final.tcl \
+  flow/sth_tile/vt_final.tcl flow/sth_tile/vt_swap.tcl $(SPARES_TCL) $(TILE_FLOW) $(TILE_SCENES) $(TILE_SDC)
 	R13_START=$(ECO_TILE)/final.odb R13_START_SPEF=$(ECO_TILE)/final.spef R13_BUILD=$(R13_TILE) \
 	  $(LAYOUT) -log $(R13_TILE)/base.log flow/sth_tile/r13_base.tcl > /dev/null || \
 	  { tail -n 30 $(R13_TILE)/base.log; exit 1; }
-	R13_BUILD=$(R13_TILE) $(LAYOUT) -log $(R13_TILE)/timing.log flow/sth_tile/r13_timing.tcl > /dev/null || \
+	ECO_BUILD=$(R13_TILE) $(LAYOUT) -log $(R13_TILE)/timing.log flow/sth_tile/vt_final.tcl > /dev/null || \
 	  { tail -n 30 $(R13_TILE)/timing.log; exit 1; }
 	@grep -h '^eco: [0-9]\|^spares:\|^stream ports' $(R13_TILE)/base.log $(R13_TILE)/timing.log
 	touch $@
@@ -114,8 +114,8 @@ $(R13_HUB)/clusters.tsv: $(HUB)/final.def flow/spares/plan.py
 	@mkdir -p $(@D)
 	$(SPARE_PLAN) $(HUB)/final.def $@
 
-$(R13)/.hub: $(R13_HUB)/.kept $(R13)/.tile-built $(R13_HUB)/clusters.tsv flow/sth_hub/r13_base.tcl $(SPARES_TCL) \
-  $(HUB_FLOW) flow/sth_hub/scenes.tcl flow/sth_hub/reports.tcl $(HUB_SDC)
+$(R13)/.hub: $(R13_HUB)/.kept $(R13)/.tile-built $(R13_HUB)/clusters.tsv flow/sth_hub/r13_base.tcl flow/eco/final.tcl \
+  $(SPARES_TCL) $(HUB_FLOW) flow/sth_hub/scenes.tcl flow/sth_hub/reports.tcl $(HUB_SDC)
 	R13_START=$(HUB)/eco.odb R13_START_SPEF=$(HUB)/final.spef R13_TILE_VIEWS=$(R13_TILE)/views R13_BUILD=$(R13_HUB) \
 	  $(LAYOUT) -log $(R13_HUB)/base.log flow/sth_hub/r13_base.tcl > /dev/null || \
 	  { tail -n 30 $(R13_HUB)/base.log; exit 1; }

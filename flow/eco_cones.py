@@ -233,6 +233,7 @@ parser.add_argument("--new", required=True, help="netlist of the changed RTL")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--liberty", nargs="+", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--patterns", type=int, default=16384, help="random patterns for the compare by value")
 args = parser.parse_args()
 
 outputs = read_lef_outputs(args.lef)
@@ -242,7 +243,7 @@ new = Netlist(args.new, outputs)
 # Synthesis may build an unchanged function another way from a changed RTL, so logic whose structure differs is
 # compared by what it reads and by value over random patterns.
 functions = read_liberty_functions(args.liberty)
-width = 16384
+width = args.patterns
 old_values = old.simulate(functions, width)
 new_values = new.simulate(functions, width)
 
@@ -286,9 +287,17 @@ for name in sorted(new.insts):
             break
 if removed:
     sys.exit(f"FAIL registers removed by the change: {' '.join(removed)}")
+# outputs whose logic changes are driven again by a copied gate
+outputs = []
 for port in sorted(new.output_ports):
-    if port not in old.output_ports or not same(port, port):
-        sys.exit(f"FAIL the logic of output {port} changes, which the patch does not handle")
+    if port not in old.output_ports:
+        sys.exit(f"FAIL output {port} is new, which the patch does not handle")
+    if same(port, port):
+        continue
+    driver = new.driver.get(port)
+    if driver is None or driver[0] == "port" or new.sequential(driver[0]):
+        sys.exit(f"FAIL the logic of output {port} changes with no gate to drive it")
+    outputs.append(port)
 
 # the combinational cones to copy: every input of a new or changed register, except the clock pins, which
 # take the existing tree
@@ -298,6 +307,7 @@ for name in added + changed:
     for pin, net in inst["pins"].items():
         if pin not in inst["outputs"] and pin != "CLK":
             roots.append(net)
+roots.extend(outputs)
 cells = sorted(new.cone(roots))
 
 
@@ -348,6 +358,8 @@ for name in changed:
     if old.signature(old.insts[name]["pins"]["CLK"]) != new.signature(inst["pins"]["CLK"]):
         sys.exit(f"FAIL the clock of {name} changes, which the patch does not handle")
     patch["changed"].append({"name": name, "pins": pins})
+if outputs:
+    patch["outputs"] = [{"port": port} for port in outputs]
 
 # the patch as a Tcl dict, for the layout session
 def tcl(value):
@@ -363,7 +375,8 @@ def tcl(value):
 
 with open(args.out, "w") as handle:
     handle.write("\n".join(f"{key} {tcl(value)}" for key, value in patch.items()) + "\n")
-print(f"cones: {len(added)} registers added, {len(changed)} changed, {len(cells)} gates to copy")
+print(f"cones: {len(added)} registers added, {len(changed)} changed, {len(cells)} gates to copy"
+      + (f", {len(outputs)} outputs driven again" if outputs else ""))
 for name in changed:
     print(f"cones: changed {name}")
 for name in added:

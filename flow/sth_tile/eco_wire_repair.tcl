@@ -17,7 +17,7 @@ foreach name [split [string trim [read [open $::env(ECO_START_CELLS)]]] \n] {
 set locked {}
 foreach inst [$block getInsts] {
   if {![dict exists $start [$inst getName]]} continue
-  lappend locked [list $inst [$inst getPlacementStatus]]
+  lappend locked [list $inst [$inst getPlacementStatus] [$inst isDoNotTouch]]
   $inst setDoNotTouch 1
   $inst setPlacementStatus LOCKED
 }
@@ -33,9 +33,9 @@ repair_timing -setup
 repair_timing -hold -hold_margin -0.01
 detailed_placement
 foreach entry $locked {
-  lassign $entry inst status
+  lassign $entry inst status untouchable
   $inst setPlacementStatus $status
-  $inst setDoNotTouch 0
+  $inst setDoNotTouch $untouchable
 }
 global_connect
 check_placement

@@ -1,9 +1,9 @@
-# Release 1.3's base ECO of the tile, last step: the threshold swaps of ECO 1 on any near miss of the final
+# The last step of a layout ECO on the final tile: the threshold swaps of ECO 1 on any near miss of the final
 # database, which change no wire.
-set build $::env(R13_BUILD)
+set build $::env(ECO_BUILD)
 set db $build/final.odb
 source flow/sth_tile/setup.tcl
-set build $::env(R13_BUILD)
+set build $::env(ECO_BUILD)
 source flow/sth_tile/scenes.tcl
 source flow/sth_tile/reports.tcl
 source flow/spares/reports.tcl
