@@ -194,11 +194,11 @@ signoff-release-1.1: handoff signoff-tile
 	$(MAKE) --no-print-directory shift-windows shift-windows-bad-input integration-figures integration-bad-input
 
 # continuous integration: each step is judged on its own, and a summary line closes the run. The function steps
-# (benches and mutants, from the RTL alone) run beside the layout steps, which go in order.
+# (benches, coverage and mutants, from the RTL alone) run beside the layout steps, which go in order.
 CI := $(BUILD)/ci
 CI_LAYOUT_STEPS := lint tile-flow tile-equivalence tile-targets tile-early hub-flow hub-targets hub-early \
   targets-bad-input own-checks
-CI_FUNCTION_STEPS := tile-function hub-function eco-lint eco-tile-function eco-hub-function
+CI_FUNCTION_STEPS := tile-function hub-function shipped-lint shipped-skew shipped-tile-function shipped-hub-function
 CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_FUNCTION_STEPS)
 
 ci:
@@ -251,17 +251,28 @@ ci-targets-bad-input: tile hub
 
 ci-own-checks: own-checks
 
-ci-tile-function:
-	signoff run signoff/sth_tile.toml --only lock,design,bench --out $(CI)/signoff-tile-function
-ci-hub-function:
-	signoff run signoff/sth_hub.toml --only lock,design,bench,mutants -j 4 --out $(CI)/signoff-hub-function
+CI_FUNCTION := lock,design,bench,coverage
 
-# ECO 1: the patched copy's lint and bench at both levels
-ci-eco-lint: eco-lint
-ci-eco-tile-function: eco-src
-	signoff run signoff/sth_tile_eco1.toml --only lock,design,bench --out $(CI)/signoff-eco-tile-function
-ci-eco-hub-function: eco-src
-	signoff run signoff/sth_hub_eco1.toml --only lock,design,bench --out $(CI)/signoff-eco-hub-function
+# release 1.1
+ci-tile-function:
+	signoff run signoff/sth_tile.toml --only $(CI_FUNCTION) -j $(SIGNOFF_JOBS) --out $(CI)/signoff-tile-function
+ci-hub-function:
+	signoff run signoff/sth_hub.toml --only $(CI_FUNCTION),mutants -j $(SIGNOFF_JOBS) --out $(CI)/signoff-hub-function
+
+# the RTL that ships: the target that makes its sources, and the name in its tomls (signoff/sth_tile_NAME.toml,
+# signoff/sth_hub_NAME.toml)
+CI_SHIPPED_SRC := r14-src
+CI_SHIPPED := r14
+
+ci-shipped-lint: $(CI_SHIPPED)-lint
+ci-shipped-skew: $(CI_SHIPPED)-skew
+
+ci-shipped-tile-function: $(CI_SHIPPED_SRC)
+	signoff run signoff/sth_tile_$(CI_SHIPPED).toml --only $(CI_FUNCTION),mutants -j $(SIGNOFF_JOBS) \
+	  --out $(CI)/signoff-shipped-tile-function
+ci-shipped-hub-function: $(CI_SHIPPED_SRC)
+	signoff run signoff/sth_hub_$(CI_SHIPPED).toml --only $(CI_FUNCTION),mutants -j $(SIGNOFF_JOBS) \
+	  --out $(CI)/signoff-shipped-hub-function
 
 clean:
 	rm -rf $(TILE) $(TILE_SCRATCH)
@@ -271,3 +282,4 @@ clean:
 -include checks/checks.mk
 -include eco/eco1.mk
 -include eco/r13.mk
+-include eco/eco2.mk

@@ -11,7 +11,9 @@ from a review of ECO 1, the first-fail record, held on its specification
 before its RTL was written. Rows B1 to B5 come from a review of the release
 1.3 base plan (spare cells and decap) before its layout work, and rows C1 to
 C25 from a second review of that section against the requirements and the
-specification, held after the first trial layouts.
+specification, held after the first trial layouts. Rows D1 to D8 come from a
+review of ECO 2's RTL change against the specification, held after its first
+version was written and before its layout.
 
 .. list-table::
    :header-rows: 1
@@ -492,4 +494,58 @@ specification, held after the first trial layouts.
      - Which masks a metal change may alter was not said.
      - low
      - Every metal and via layer, no base layer.
+     - none needed
+   * - D1
+     - The tile's record refusal fed an asynchronously asserted reset view
+       into ``error`` and all 32 read data flops at once, so a read that met
+       the fall could end with PSLVERR and record data, or with part of a
+       record.
+     - high
+     - ``error`` alone samples the view, and the read data leave the port
+       only without an error.
+     - ``test=strmreset``
+   * - D2
+     - The hub's APPLY wait, as its CLEAR states already did, took
+       ``strm_live``, which asserts without a clock, into the state and
+       response flops at once.
+     - medium
+     - The three wait states see it through one flop.
+     - ``test=strmreset``
+   * - D3
+     - No testbench run covered any of the five faults.
+     - high
+     - Checks in ``test=unicast``, ``test=strmreset`` and
+       ``test=apbreset``, and the skew top, each failing on release 1.3.
+     - doc/interface.rst, Testbench runs
+   * - D4
+     - The tile's earliest access after ``rst_apb_n`` rises was given for a
+       synchronizer that releases on time only, and an earlier access hangs.
+     - medium
+     - Both edges stated, and that an earlier access is never answered.
+     - ``make r14-skew``
+   * - D5
+     - "The tile never refuses an access that the hub passed" fails when
+       ``rst_strm_n`` falls within the sampling window of the hub's edge.
+     - low
+     - Qualified.
+     - none needed
+   * - D6
+     - The hub's extra edge leaves no edge to spare for the apply handshake's
+       synchronizers.
+     - low
+     - Kept, since the stages and the extra edge release on the same reset
+       and ``cfg_update`` cannot change late in a reset of 40 ns.
+     - ``test=apbreset``
+   * - D7
+     - An access held back after an APB reset that rose a cycle before
+       ``rst_strm_n`` is judged later, so the row for the first cycle after
+       ``rst_strm_n`` rises did not hold unconditionally.
+     - low
+     - The row says that such an access is judged when the hub starts it.
+     - none needed
+   * - D8
+     - The APB access paragraph said that an APPLY write waits until the
+       table is armed, without the stream reset.
+     - low
+     - Added.
      - none needed

@@ -336,7 +336,8 @@ mode every domain runs on a test phase, and the phases stand still while
 Reset the hub in func mode.
 
 Either reset may be released first. After ``rst_apb_n`` rises, an APB access
-waits with ``apb_pready`` low until the synchronizer releases. After
+waits with ``apb_pready`` low until the synchronizer releases and one clk_apb
+cycle more. After
 ``rst_strm_n`` rises, stream words in the first two clk_strm cycles are
 ignored, and an access to a stream-domain register whose setup phase is the
 first clk_apb cycle after the release ends with PSLVERR. Software then writes

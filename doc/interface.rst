@@ -265,6 +265,17 @@ Tile ports
      - clk_scan
      - chain ends; ``scan_out`` is driven low before scan insertion
 
+The tile's APB port takes an access whose setup phase ends on the third
+clk_apb edge after ``rst_apb_n`` rises or later, the first edge after the
+rise counted as the first, or on the fourth or later where the tile's
+synchronizer releases an edge late. An access whose setup phase ends earlier
+is never answered. The hub's first access after its own reset reaches a tile
+with a setup phase that ends on the sixth edge or later. The tile refuses
+FIRST_AT and FIRST_MISS reads while its reset synchronizer of ``rst_strm_n``
+on clk_apb shows reset, which it does from the moment ``rst_strm_n`` falls,
+and STATUS, FAIL and CLEAR accesses while its two-stage data synchronizer of
+``rst_strm_n`` on clk_apb shows reset. The APB reset clears neither.
+
 The hub connects ``cfg_*``, ``shift_slot``, ``clk_shift``, the APB request
 signals, resets and test controls of every tile. Tile j gets ``clk_scan`` from
 test_ph((j + 1) mod 4).
@@ -276,7 +287,7 @@ The slave follows APB3. The hub registers every request before it decodes or
 forwards it and registers every response before it returns it, so each access
 has at least two wait states. A CLEAR write waits until the stream domain has
 done the clear, and an APPLY write until the stream domain has armed the new
-table. A bench should allow up to 32 clk_apb cycles for any access.
+table or has entered reset. A bench should allow up to 32 clk_apb cycles for any access.
 
 .. list-table:: Address map
    :header-rows: 1
@@ -456,14 +467,23 @@ Where requests meet
      - PSLVERR, no change.
    * - Stream-domain access whose setup phase is the first clk_apb cycle
        after ``rst_strm_n`` rises
-     - PSLVERR, no effect.
+     - PSLVERR, no effect. An access that the hub holds back after an APB
+       reset is judged at the edge at which the hub starts it.
    * - Stream-domain access whose setup phase starts one clk_apb cycle later
        or after
      - Completes normally.
    * - Any access that starts in the first clk_apb cycle after
        ``rst_apb_n`` rises
-     - Waits (PREADY low) until the APB synchronizer releases, then completes
-       normally.
+     - Waits (PREADY low) until the APB synchronizer releases and one
+       clk_apb cycle more, then completes normally.
+   * - Write of APPLY, MODE, SLOT_j or a tile setting as the first access
+       after ``rst_apb_n`` rises, with a table armed
+     - PSLVERR, no change. APPLY reads 1 until the APPLY packet loads the
+       armed table.
+   * - APPLY write still waiting for the table to be armed when
+       ``rst_strm_n`` falls
+     - Completes normally. The request stays pending (APPLY reads 1) and
+       arms the table after the release.
    * - Stream word in the first two clk_strm cycles after ``rst_strm_n``
        rises
      - Ignored; words from the third cycle on are taken.
@@ -521,8 +541,10 @@ Testbench runs
    * - ``test=unicast``
      - k = 4 for every tile, responses in the out stream against the model,
        drain with idle cycles inside its vectors, final status; a packet of
-       opcode 0 with a payload that no tile takes; prints
-       ``FIGURE unicast_cycles_per_shift``
+       opcode 0 with a payload that no tile takes; from ECO 2 a DRAIN with no
+       payload 0 and 1 idle cycles after a short DRAIN that leaves responses,
+       whose drops must all be made (status slot, STATUS and the next
+       packet's responses); prints ``FIGURE unicast_cycles_per_shift``
    * - ``test=unequal``
      - unicast with unequal widths at two sets of offsets, checked shift by
        shift at every cluster and at the status slot
@@ -556,11 +578,20 @@ Testbench runs
      - stream reset in mid-traffic; cluster controls low during reset; an
        access and a packet in the first cycles after it ends; from ECO 1 a
        held record is emptied, and the first fail after the release is taken
-       at p = 0
+       at p = 0; from ECO 2 FIRST_MISS and STATUS reads of T3 with
+       ``rst_strm_n`` falling at set times around the hub's setup edge
+       (record reads refused with data 0 once the fall precedes the tile's
+       edge, STATUS as the hub's synchronizer judges it), and APPLY writes
+       caught by a 600 ns stream reset, which end within 32 cycles with the
+       request pending
    * - ``test=apbreset``
      - APB reset in mid-traffic; the stream goes on; an access in the first
        cycle after it ends; from ECO 1 a held record is kept through the APB
-       reset and read after it
+       reset and read after it; from ECO 2 writes of a tile setting, SLOT_0,
+       MODE and APPLY as the first access after an APB reset with a table
+       armed, refused with APPLY reading 1 until the APPLY packet loads the
+       armed table, and first accesses of T3's STATUS, FAIL, FIRST_MISS and
+       CLEAR, which complete
    * - ``test=crc``
      - a CRC error and a truncated packet, seen in the status slot and STATUS
    * - ``test=regs``
@@ -571,3 +602,10 @@ Testbench runs
        clocks low and controls idle; ``test_ph0_out`` at 100 MHz; the stream
        in test mode with scan enable low, each level on its own phase, with a
        stream reset from each phase state
+
+From ECO 2 a second top, ``sth_hub_skew_tb``, runs ``test=apbreset`` with
+T3's APB reset synchronizer held one clk_apb edge behind the hub's, so that
+the first accesses of T3 after the APB reset meet a tile that releases late.
+It forces a stage inside the design, which the signed-off testbench must not
+do, so it runs beside it (``make r14-skew``), and it must fail on release
+1.3's RTL.

@@ -140,7 +140,9 @@ for the narrowest field, and its header must come at least 24 cycles after
 the last payload word of the SCAN packet before it, so that the response of
 the last shift has reached the response FIFO when the first DRAIN vector
 needs it. When a DRAIN packet ends with responses still waiting,
-the tile discards them and sets its drain error cause. In broadcast, DRAIN
+the tile discards them and sets its drain error cause. A drain that ends while
+the tile is still discarding an earlier drain's responses adds its own to
+them, so each is discarded once. In broadcast, DRAIN
 packets have no effect beyond passing through.
 
 On-chip compare runs in both modes. For shift s the tile compares its 32-bit
@@ -652,7 +654,9 @@ Resets
 ``rst_strm_n`` and ``rst_apb_n`` are asynchronous, active low. Each level
 synchronizes each one in each clock domain that uses it (``sth_rst_sync``, two
 stages, asserting at once and releasing on the second edge). Every other
-register has a synchronous reset. In shift mode the synchronizers are bypassed.
+register has a synchronous reset, except the tile's two-stage data
+synchronizer of ``rst_strm_n`` on clk_apb, which no reset clears. In shift
+mode the synchronizers are bypassed.
 
 Stream reset alone
    Clears all stream-domain state of the hub and tiles: framing, FIFOs,
@@ -677,7 +681,12 @@ APB reset alone
    0, and the hub and each tile release their APB resets through
    synchronizers of their own, so the first access after ``rst_apb_n`` rises
    may read STATUS, FAIL, FIRST_AT and FIRST_MISS as 0. Every later access
-   reads the values that the stream domain holds.
+   reads the values that the stream domain holds. The hub starts its first
+   access one clk_apb edge after its synchronizer releases, when the apply
+   handshake's synchronizers show the stream domain again, so a table left
+   armed counts as pending from the first access on. A tile whose
+   synchronizer releases an edge after the hub's still has an edge to spare
+   before the first forwarded access.
 
 A port takes no transfer while the logic behind it is in reset. The stream
 input is ignored during stream reset. From the first clk_apb edge after
@@ -689,14 +698,22 @@ CLEAR and APPLY, tile STATUS, FAIL and CLEAR) at the clk_apb edge that ends
 its setup phase, by its own two-stage synchronizer of ``rst_strm_n`` on
 clk_apb. While that synchronizer shows reset, the access ends with PSLVERR.
 The hub does not decode the record offsets of ECO 1 (FIRST_AT and
-FIRST_MISS), so the tile alone judges them, by its own synchronizer of
-``rst_strm_n``. A record read can therefore complete in a cycle in which the
-hub would refuse STATUS, and then reads 0, because a stream reset empties the
-record.
+FIRST_MISS), so the tile alone judges them, by its own reset synchronizer of
+``rst_strm_n`` on clk_apb, which shows reset from the moment ``rst_strm_n``
+falls. A record read can therefore complete in a cycle in which the hub would
+refuse STATUS, and then reads 0, because a stream reset empties the record.
+The tile judges STATUS, FAIL and CLEAR again by a two-stage data synchronizer
+of ``rst_strm_n`` that the APB reset does not clear. Its two edges of delay
+equal the hub's forwarding delay, so the tile refuses no access that the hub
+passed, unless ``rst_strm_n`` falls within the sampling window of the edge
+at which the hub judged it.
 An access whose setup phase is the first clk_apb cycle after ``rst_strm_n``
 rises therefore ends with PSLVERR, and one that starts a cycle later or after
 ends normally. A CLEAR write that is still waiting for the stream domain when
-that domain enters reset ends with PSLVERR.
+that domain enters reset ends with PSLVERR. An APPLY write that is still
+waiting for the table to be armed completes once the hub's synchronizer shows
+the reset, and its request stays pending and arms the table after the
+release.
 
 Modes
 ~~~~~
@@ -899,7 +916,8 @@ run record name. The one change since is the clock gating (commit 97940bb,
 run 028), which the requirements ask for and which was reviewed before it was
 written (rows G1 to G7 of the design review). ECO 1 changes the tile's RTL
 through its patch alone (see ECO 1), reviewed before it was written (rows E1
-to E13). The outlines were derived again
+to E13). ECO 2 changes both levels' RTL through a second patch (see ECO 2),
+for five faults that failing testbench runs show. The outlines were derived again
 from the gated netlist and frozen with it, and the floorplan check
 (``flow/check_targets.py``) holds every placed layout to them.
 
@@ -1216,6 +1234,103 @@ the reset simulation, the chain trace, the scan shift through all four
 channels, the flat timing of both levels, the SLVT share and the views check,
 which reads the spare list back against the hand-off netlist, run on release
 1.3 as on release 1.2.
+
+ECO 2 (release 1.4)
+-------------------
+
+ECO 2 mends five faults of release 1.3's registers around drains and resets,
+each found by a testbench run that fails on release 1.3 and passes after the
+change (doc/interface.rst, Testbench runs):
+
+- The tile's count of responses to discard is loaded at a drain end with the
+  sum of the drops still being counted and the responses left, so a drain
+  that ends while an earlier one is still being discarded loses none.
+- The tile judges FIRST_AT and FIRST_MISS reads by a reset synchronizer of
+  ``rst_strm_n`` on clk_apb that asserts at once (Resets). Its error flop
+  alone samples that view, and the read data leave the port only without an
+  error, so a read that meets the fall of the reset is refused whole or
+  answered whole.
+- The tile's data synchronizer of ``rst_strm_n`` on clk_apb, which judges
+  STATUS, FAIL and CLEAR, is no longer cleared by the APB reset.
+- The hub starts its first access after an APB reset one clk_apb edge later,
+  when the apply handshake's synchronizers show the stream domain again.
+- The hub ends an APPLY write that waits for the table to be armed when the
+  stream domain enters reset, with the request left pending. Its wait states
+  see the stream reset through one flop, since its synchronizer asserts
+  without a clock.
+
+The RTL and testbench changes are one patch, eco/reset_drain.patch, which
+make applies after ECO 1's to a copy of the sources under build/r14/src. Every check of release 1.4 reads that copy.
+
+Both levels change, and each takes a layout ECO on release 1.3's final
+database with its fill and decap taken out. The spare cells stay where they
+are, locked, and are never swept as dead. ECO 2 is made in all layers and
+uses no spare.
+
+The tile's ECO is made as ECO 1's was (flow/eco/patch.tcl serves both):
+synthesis of the patched RTL, the registers whose logic is new or changed
+against ECO 1's netlist, their fan-in cones copied into the database by
+register name, and the gates that drive nothing afterwards removed. Where
+the logic of an output changes (the read data, which the error flop now
+masks), the copied driver takes the net that the port's buffers read. The
+tile's change copies 752 gates, more than its 324 spares hold. The compare by
+value runs a million random patterns here: at ECO 1's 16,384 it took 17 bits
+of the read data as unchanged, whose change shows only for a record read
+while the stream domain is in reset, and sign-off's equivalence found them.
+
+The hub's change is two registers and four gates, but synthesis builds the
+access sequence's next-state logic anew from the changed RTL, so its cones
+held 488 gates, and even the part of them that the release's netlist lacked
+held 152. Placed at their anchors, where the west column meets the spine and
+its densest wiring, they left the router over 3,000 shorts in every trial.
+The hub's patch is therefore written by hand in the same format
+(eco/reset_drain_hub.tcl), against the release's own netlist, whose names
+the hub's database carries: the two registers, an AND gate that holds
+``apb_psel`` off the access sequence until ``awake`` is set, an inverter and
+an OR gate that give the wait states ``live_q`` in place of ``strm_live``,
+and four inputs of release gates moved onto them. Sign-off's equivalence of
+the final netlist with the patched RTL proves the hand-written patch.
+
+New cells are placed with every old cell locked, the new paths are repaired
+with every old cell untouched, and the changed nets are routed
+incrementally. The tile's last repairs run on extracted wires as in ECO 1.
+Decap and filler then go in again as in release 1.3, and the tile's last
+step is ECO 1's threshold swap on the near misses. The hub takes release
+1.4's tile views and GDS.
+
+The tile's two new reset synchronizer stages are not scanned, as no reset
+synchronizer stage is (Scan). The hub's two new registers are scan flops,
+each stitched ahead of the nearest flop of its chain, so two channels grow
+by one bit.
+
+Each level has its own sign-off configuration (signoff/sth_tile_r14.toml,
+signoff/sth_hub_r14.toml) with the locked limits unchanged, and a frozen
+table against its start that keeps ports, pins, pin order, outline,
+placement and clock tree, with the new registers and the removed gates
+under ``except``. Goals for the size of the change come from the cones and
+the hand-written patch before the layout ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cones
+     - Cells added, removed
+     - Moved, resized
+     - Nets rerouted
+   * - sth_tile
+     - 2 registers added, 43 changed, 752 gates, 32 outputs
+     - at most 1,200 and 800
+     - 0, at most 50
+     - at most 3,000
+   * - sth_hub
+     - 2 registers and 4 gates added, 4 inputs moved (by hand)
+     - at most 30 and 0
+     - 0, 0
+     - at most 600 (first 100, which left out the release nets that the
+       router moves aside; run 046 counted 457)
+
+Releases 1.1 to 1.3 stay buildable with sign-off targets of their own.
 
 Verification
 ------------

@@ -207,11 +207,3 @@ signoff-release-1.2:
 	$(MAKE) --no-print-directory signoff-eco-hub
 	$(MAKE) --no-print-directory eco-shift-windows eco-integration
 
-# Every level that ships, from the sources: releases 1.1 and 1.2's databases, the base ECO, the tile's sign-off
-# beside the hand-off and the own checks, the hub's sign-off, and last the shift windows, eight short sign-off
-# runs.
-signoff:
-	$(MAKE) --no-print-directory r13
-	$(MAKE) --no-print-directory signoff-r13-tile r13-handoff r13-own-checks r13-flat-timing r13-equivalence
-	$(MAKE) --no-print-directory signoff-r13-hub
-	$(MAKE) --no-print-directory r13-shift-windows r13-integration

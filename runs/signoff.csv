@@ -44,6 +44,21 @@ sth_hub_r13,setup_slack_ns,0.00439
 sth_hub_r13,synth_cells,2758
 sth_hub_r13,timed_endpoints,8300
 sth_hub_r13,wire_length_um,189250
+sth_hub_r14,bench_cycles_per_shift,4
+sth_hub_r14,bench_unicast_cycles_per_shift,32
+sth_hub_r14,cell_area_um2,1474.1
+sth_hub_r14,core_area_um2,60691
+sth_hub_r14,die_area_um2,62081.3
+sth_hub_r14,excepted_endpoints,5798
+sth_hub_r14,exceptions,23
+sth_hub_r14,hold_slack_ns,0.004793
+sth_hub_r14,max_delays_ns,20
+sth_hub_r14,period_ns,1
+sth_hub_r14,power_mw,41.606
+sth_hub_r14,setup_slack_ns,0.004088
+sth_hub_r14,synth_cells,2760
+sth_hub_r14,timed_endpoints,8308
+sth_hub_r14,wire_length_um,189994
 sth_tile,bench_cycles_per_shift,4
 sth_tile,bench_unicast_cycles_per_shift,32
 sth_tile,cell_area_um2,3614.86
@@ -89,3 +104,18 @@ sth_tile_r13,setup_slack_ns,0.002778
 sth_tile_r13,synth_cells,14900
 sth_tile_r13,timed_endpoints,26152
 sth_tile_r13,wire_length_um,142042
+sth_tile_r14,bench_cycles_per_shift,4
+sth_tile_r14,bench_unicast_cycles_per_shift,32
+sth_tile_r14,cell_area_um2,3760.56
+sth_tile_r14,core_area_um2,6067.61
+sth_tile_r14,die_area_um2,6429.2
+sth_tile_r14,excepted_endpoints,6376
+sth_tile_r14,exceptions,17
+sth_tile_r14,hold_slack_ns,0.003092
+sth_tile_r14,max_delays_ns,15
+sth_tile_r14,period_ns,1
+sth_tile_r14,power_mw,4.69005
+sth_tile_r14,setup_slack_ns,0.003163
+sth_tile_r14,synth_cells,14922
+sth_tile_r14,timed_endpoints,26161
+sth_tile_r14,wire_length_um,142370
