@@ -59,3 +59,8 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 044,sth_tile,signoff,0.003,0.000,0.003,,0,3754.0,19931
 044,sth_hub,signoff,0.004,0.000,0.005,,0,1471.7,14085
 044,sth_hub,flat,0.020,0.000,0.005,,,,
+046,sth_tile,signoff,0.003,0.000,0.003,,0,3760.6,19961
+046,sth_hub,signoff,0.004,0.000,0.005,,0,1474.1,14108
+047,sth_tile,signoff,0.003,0.000,0.003,,0,3760.6,19961
+047,sth_hub,signoff,0.004,0.000,0.005,,0,1474.1,14108
+047,sth_hub,flat,0.020,0.000,0.005,,,,
