@@ -80,14 +80,16 @@ checks-bad-input: $(TILE_NETLIST) $(HUB_NETLIST)
 	cat $(CHECKS_BAD)/count.log && grep -q 'count FAIL' $(CHECKS_BAD)/count.log
 
 # Each RTL copy must end its bench run in BENCH FAIL, with the error that its fault gives. The simulator can
-# exit 0 from a run stopped at 20 errors, so the last line is judged and its exit status is not.
+# exit 0 from a run stopped at 20 errors, so the bench's last verdict line is judged and its exit status is not;
+# a run with fewer errors prints the simulator's own error report after that line.
 BENCH_BAD := $(BUILD)/bench-bad
 bench_bad = rm -rf $(BENCH_BAD)/$(1) && mkdir -p $(BENCH_BAD)/$(1) && \
   sed -f tests/cases/$(1).sed rtl/$(2) > $(BENCH_BAD)/$(1)/$(2) && ! cmp -s rtl/$(2) $(BENCH_BAD)/$(1)/$(2) && \
   sed 's|^rtl/$(2)$$|$(BENCH_BAD)/$(1)/$(2)|' tb/sth_hub_tb.f > $(BENCH_BAD)/$(1)/bench.f && \
   ! cmp -s tb/sth_hub_tb.f $(BENCH_BAD)/$(1)/bench.f && \
   { $(SIMULATE) -f $(BENCH_BAD)/$(1)/bench.f --top sth_hub_tb --seed 1 +test=$(3) > $(BENCH_BAD)/$(1)/run.log 2>&1 || true; } && \
-  tail -n 1 $(BENCH_BAD)/$(1)/run.log && tail -n 1 $(BENCH_BAD)/$(1)/run.log | grep -q '^BENCH FAIL' && \
+  grep -E '^BENCH (PASS|FAIL)' $(BENCH_BAD)/$(1)/run.log | tail -n 1 | tee $(BENCH_BAD)/$(1)/verdict && \
+  grep -q '^BENCH FAIL' $(BENCH_BAD)/$(1)/verdict && \
   grep -m 1 -E '$(4)' $(BENCH_BAD)/$(1)/run.log
 
 .PHONY: bench-bad-input
@@ -100,6 +102,7 @@ bench-bad-input: tb/sth_hub_tb.f $(wildcard rtl/*.sv tb/*.sv tb/models/* model/*
 	$(call bench_bad,slot_opcode_zero_drains,sth_slot.sv,unicast,strm_out data of input cycle [0-9]+ .WORD_PAYLOAD.)
 	$(call bench_bad,slot_spread_bit_dropped,sth_slot.sv,unequal,strm_out data of input cycle [0-9]+ .WORD_PAYLOAD.)
 	$(call bench_bad,fifo_stimulus_slot_ungated,sth_fifo.sv,capgap,cluster [0-7] vector [0-9]+ heads differ)
+	$(call bench_bad,regs_capture_bit7_ignored,sth_tile_regs.sv,regs,APB write 00000080 to 104: PSLVERR 1. expected 0)
 
 own-checks-bad-input: dft-bad-input checks-bad-input bench-bad-input
 

@@ -595,8 +595,9 @@ Testbench runs
    * - ``test=crc``
      - a CRC error and a truncated packet, seen in the status slot and STATUS
    * - ``test=regs``
-     - register map, reset values, refusals and the read OR bus; from ECO 1
-       FIRST_AT and FIRST_MISS read 0 after reset and ignore writes
+     - register map, reset values, refusals and the read OR bus; CAPTURE
+       kept in tile 0 with each bit of w alone set, and refused with w of 3;
+       from ECO 1 FIRST_AT and FIRST_MISS read 0 after reset and ignore writes
    * - ``test=shift``
      - shift mode with 400 MHz clk_test and random ``test_si``; cluster
        clocks low and controls idle; ``test_ph0_out`` at 100 MHz; the stream

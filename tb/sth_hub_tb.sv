@@ -2229,6 +2229,17 @@ module sth_hub_tb;
     check_setting(12'h020);
     check_setting(tile_address(0, TILE_PATTERN));
 
+    // CAPTURE's refusal reads w as the whole of data bits 7:2: in tile 0, each of those bits alone is kept, with
+    // the bits below and above w clear and then set, and w of 3 with those bits set is refused
+    for (int k = 2; k < 8; k++) begin
+      write_setting(tile_address(0, TILE_CAPTURE), 32'h1 << k);
+      check_setting(tile_address(0, TILE_CAPTURE));
+      write_setting(tile_address(0, TILE_CAPTURE), 32'hFFFF_FF03 | (32'h1 << k));
+      check_setting(tile_address(0, TILE_CAPTURE));
+    end
+    write_setting(tile_address(0, TILE_CAPTURE), 32'hFFFF_FF03);
+    check_setting(tile_address(0, TILE_CAPTURE));
+
     // overlap in unicast, one pair at a time, with equal and unequal widths
     setup = unicast_four_setup(16, 4);
     write_setup(setup);
