@@ -64,3 +64,6 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
 047,sth_tile,signoff,0.003,0.000,0.003,,0,3760.6,19961
 047,sth_hub,signoff,0.004,0.000,0.005,,0,1474.1,14108
 047,sth_hub,flat,0.020,0.000,0.005,,,,
+048,sth_tile,signoff,0.003,0.000,0.003,,0,3760.6,19961
+048,sth_hub,signoff,0.004,0.000,0.005,,0,1474.1,14108
+048,sth_hub,flat,0.020,0.000,0.005,,,,

@@ -27,7 +27,7 @@ integration in [doc/integration.rst](doc/integration.rst).
 | 1.1 | c7c56d5 | as 1.0, with the tile's hold margin between its two clocks (c3fba87) | run 035, both levels SIGNOFF PASS; `--release` PASS (tile run 035, hub run 037) |
 | 1.2 | e70db03 | release 1.1 with ECO 1, the first-fail record in every tile (58f68f5) | runs 040 and 041, both ECO levels SIGNOFF PASS and `--release` PASS; one call of `make signoff` in run 041 |
 | 1.3 | c51e5cf | release 1.2 with spare cells and decap at both levels | run 044, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 043) |
-| 1.4 | 357b756 | release 1.3 with ECO 2 at both levels, five faults around drains and resets mended | run 047, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 046) |
+| 1.4 | 357b756 | release 1.3 with ECO 2 at both levels, five faults around drains and resets mended | run 047, both levels SIGNOFF PASS in one call of `make signoff`; `--release` PASS (run 046); again in run 048 with the bench of bb38fef |
 
 Releases 1.1 to 1.3 stay buildable as they are. Their RTL is not edited.
 Their layout scripts were split so that ECO 2 shares ECO 1's steps
@@ -42,8 +42,11 @@ release 1.4 from release 1.3's by ECO 2.
 ## State
 
 Release 1.4 is commit 357b756, which builds the design of commit 357b756:
-release 1.3 with ECO 2 at both levels. The commits after it add only the
-README's figures and the records. Releases 1.1 (c7c56d5), 1.2 (e70db03) and 1.3
+release 1.3 with ECO 2 at both levels. The commits after it add the
+README's figures and the records, and one bench check (bb38fef): `test=regs`
+writes CAPTURE with each bit of w alone, so that a refusal that ignores a
+bit of w fails the bench (run 048). No RTL or layout file changed after
+357b756. Releases 1.1 (c7c56d5), 1.2 (e70db03) and 1.3
 (c51e5cf) stay signed off as their runs give them.
 
 Signed off: both levels of release 1.4. `make -j 3 signoff` ran once from a
@@ -62,6 +65,10 @@ release 1.3's RTL and passes on release 1.4's (run 045). The flat timing of
 both levels passes in both modes at SS and FF, the project's own checks pass
 on the final netlists, and nothing stands in
 [signoff/pending](signoff/pending). CI (`make ci`) passed 16 of 16 steps in 29 minutes in a clean clone of 357b756, with 4 threads a run (run 047); it runs coverage in every function step and mutants on the RTL that ships, beside the layout steps, and takes more than the 20 minutes aimed at.
+
+With the bench check of bb38fef, `make -j 3 signoff` ran again from a clean
+clone of bb38fef (run 048): SIGNOFF PASS at both levels with every figure of
+run 047, and CI passed 16 of 16 steps in 40 minutes beside it.
 
 Changes since release 1.3:
 
@@ -102,7 +109,7 @@ clone of 357b756) unless the row names another run.
 |---|---|---|---|
 | Cycles per shift, broadcast compare | at most 4.0 | 4.000 | 047, bench `test=workload` |
 | Cycles per shift, unicast k = 4 | at most 32.0 | 32.000 | 047, bench `test=unicast` |
-| Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists; the skew top passes, and fails on release 1.3's RTL | 047 |
+| Bench runs, RTL and netlists | all pass | all 12 runs pass at both levels, on RTL and on both netlists; the skew top passes, and fails on release 1.3's RTL | 047, 048 |
 | Coverage, lines and branches | at least 90% | 99.6% and 98.9% (tile), 98.7% and 98.4% (hub) | 046 |
 | Mutants caught, all and control | 85% and 70% | 90% and 90% (tile), 100% and 90% (hub) | 046 |
 | Setup and hold slack, SS and FF, both modes, tile | not negative | +3.2 ps and +3.1 ps | 047 |
@@ -140,6 +147,11 @@ Open items and known weaknesses:
   armed with no edge to spare (review row D6); the synchronizers and the
   extra edge release on the same reset.
 - ECO 2 uses no spare cell, so the spares remain unexercised.
+- The tile's PATTERN refusal has no check of each bit of L alone: every
+  PATTERN value the bench writes sets a bit of L below bit 12, so a refusal
+  that compares data bits [14:0] with zero, and refuses L = 0x8000, passes
+  all 12 bench runs at seed 1 (probe in run 048). CAPTURE's refusal has had
+  such a check since bb38fef. The other refusal compares were not probed.
 
 - The top's spares miss the 20 um that release 1.3 set out to give: its
   farthest register lies 31.0 um from a cluster (the plan's figure for the
